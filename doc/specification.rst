@@ -1,0 +1,334 @@
+IBC and string prediction search engine
+=======================================
+
+The engine searches the reconstructed luma around the current 128x128 LCU of an
+AVS3 encoder for 16x16 candidates that match the current coding block. For
+every 4x4, 8x8 and 16x16 sub-block of the block it reports the best block
+vector and the best pixel string. It searches luma only, and mode decision
+confirms chroma. Each of the chip's four encoder pipes has one engine.
+
+The engine is built in ASAP7 at a core clock of 1.1 GHz (909 ps). It is one top
+level, ``ibc_engine``, with four identical hardened lanes, ``ibc_lane``,
+instantiated as ``u_lane0`` to ``u_lane3``. The background for the search rules
+is the AVS3 video standard (GB/T 40595), clause on intra block copy and string
+prediction.
+
+Levels and memories
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - contents
+     - planned cells
+   * - top
+     - ``ibc_engine``
+     - 1
+     - clock and reset root, register file, hash generator, two hash tables,
+       current-LCU buffer, dispatcher, merge and output FIFO
+     - 14,000
+   * - partition
+     - ``ibc_lane``
+     - 4
+     - window, fetch, SAD and string match, cost, lane best
+     - 24,000 each
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - level
+     - wrapper
+   * - window bank
+     - ``fakeram_256x64``
+     - 8 per lane, 32 in all
+     - ``ibc_lane``
+     - ``lane_window_bank``
+   * - current-LCU buffer
+     - ``fakeram7_256x256``
+     - 2
+     - ``ibc_engine``
+     - ``cur_buffer_ram``
+   * - block and string hash tables
+     - ``fakeram7_2048x39``
+     - 2
+     - ``ibc_engine``
+     - ``hash_table_ram``
+
+The memory release withdrew the 256x128 shape that the first plan used for the
+window. The set-up step of the flow makes a run-time copy of the ASAP7 platform
+outside the repository and removes ``fakeram_256x128`` from every LEF, Liberty,
+GDS and Verilog list of the copy. Every synthesis and layout reads the copy, and
+a check of the flow fails when a netlist names a 256x128 macro.
+
+The sizing parameter is ``PIXELS_PER_CYCLE`` (P) of ``ibc_lane``. Only 8 and 16
+divide a row, and 16 is planned. A lane compares P pixels of one candidate row
+in each cycle, so a 16x16 candidate takes S = 256 / P cycles (16 at P = 16, 32
+at P = 8). The choice and the cell counts that decided it are recorded under
+`Sizing`_.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - mode
+   * - ``core_clk``
+     - port ``clk``
+     - 0.909 ns
+     - ``func``
+   * - ``axi_clk``
+     - divide-by-two of ``core_clk`` in ``u_clock_root``, phased by ``clk_phase``
+     - 1.818 ns
+     - ``func``
+   * - ``scan_clk``
+     - port ``clk``
+     - 5.0 ns
+     - ``shift``
+
+Uncertainty is 27 ps for setup and 10 ps for hold in both modes. The two
+functional clocks are synchronous, so paths between them are timed and never
+synchronized.
+
+The divider is one register beside the clock pin. It loads ``clk_phase`` on
+every rising edge of ``clk``, and its output is ``axi_clk``. The chip's clock
+controller drives ``clk_phase`` high in the ``core_clk`` cycle before each
+rising edge of its own 550 MHz clock, so the block's AXI clock rises in phase
+with the chip's on every second core edge. The divider has no reset, and
+neither reset stops it. ``clk_phase`` is timed against ``clk`` at the block pin,
+not against the port registers (see the integration notes).
+
+In ``shift`` the ``test_mode`` input selects ``clk`` in place of the divided
+clock through a clock mux wrapper, so both domains shift on ``scan_clk``.
+Every clock gate is an ICG wrapper whose test enable is ``scan_en``.
+
+``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at the ports.
+Each is released through a two-stage synchronizer wrapper in ``u_reset_root``
+and then acts synchronously, because no ASAP7 scan flop has an asynchronous
+reset. The lanes receive a registered synchronous ``rst_n``. What each reset
+does alone is given in the interface specification, section Resets.
+
+Search
+------
+
+Coordinates
+~~~~~~~~~~~
+
+Pixels have picture coordinates (X, Y). LCU n of the picture, counted in raster
+order, has its top-left pixel at (Lx, Ly). Its quadrants are numbered q = 0 to 3
+in z-order, and quadrants are numbered across the picture in coding order as
+s = 4n + q. Its 64 16x16 blocks are numbered b = 0 to 63 in z-order, so block
+b lies in quadrant b / 16. A block's sub-blocks are numbered in z-order within
+their size: 4x4 sub-block i lies at (4 (2 i3 + i1), 4 (2 i2 + i0)) for the bits
+i3 i2 i1 i0 of i, 8x8 sub-block j at (8 (j mod 2), 8 (j / 2)), and the 16x16 at
+(0, 0).
+
+The window of each lane holds 128x128 pixels as a ring. A pixel of the current
+LCU row lies at ring column xr = X mod 128 and ring row yr = Y - Ly.
+
+Reference area and schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three rules make the results independent of input timing, except where stated.
+
+1. The search of quadrant s, and the hash lookups of its first block, start only
+   when the reconstruction of quadrant s-2 is complete: every beat accepted,
+   every lane showing ``win_idle`` after its last beat, and every hash insert
+   written. No beat of quadrant s-1 is sent to the lanes or the hash generator
+   until the search of quadrant s has started.
+2. Reconstruction of quadrant s is accepted only after the last window read of
+   quadrant s-1.
+3. A candidate at (X, Y) is valid only when all its pixels lie inside the
+   picture and inside the current LCU's quadrants j <= q-2 or the left LCU's
+   quadrants j with q < j <= q+2, in the same LCU row.
+
+Rule 3 is the standard's co-location rule for a 128x128 LCU, cut down to what
+rule 1 guarantees. Every quadrant searches exactly two 64x64 quadrants, and
+fewer at the picture's left edge. Because a 16x16 candidate touches at most
+four quadrant cells, the check tests its four corners. No valid candidate
+crosses the ring seam, so the ring position of a valid candidate and the
+quadrant of its block give its picture position again (see `Merge`_).
+
+Quadrants before the first (s < 0) count as complete. Hash inserts from
+quadrant s-1 can meet lookups of quadrant s on one bucket. Their positions
+always fail rule 3, but an insert can evict a valid older position, and the
+order of the two is free. Runs that check exact results therefore hold the
+reconstruction of quadrant s-1 until every result of quadrant s has left the
+engine, and rule 1 then keeps each insert apart from every lookup.
+
+Hashes
+~~~~~~
+
+Both tables use CRC-12 with the generator x^12 + x^11 + x^3 + x^2 + x + 1,
+an initial value of zero, bytes fed most significant bit first and no final
+inversion. The key of a hash h is the index h[10:0] and the check bit h[11].
+
+- A run is four horizontally adjacent pixels. Its hash is the CRC of its four
+  bytes, left to right.
+- An 8x8 block's hash is the CRC of its 64 bytes in raster order.
+
+Each table holds 2,048 buckets of three 13-bit entries, newest in bits
+[12:0], then [25:13], then [38:26]. An entry holds, from its top bit:
+valid, LCU parity (the LCU column index modulo 2), check bit, yr / 4 (5 bits)
+and xr / 4 (5 bits). An insert reads the bucket, shifts the entries down by one
+place (the oldest is lost) and writes the new entry in the newest place. Inserts
+to one bucket take effect in arrival order.
+
+The reconstruction of each quadrant inserts:
+
+- into the string table, the run at every 4-pixel grid position (x, y) of the
+  quadrant, x and y multiples of 4 inside it: 256 runs;
+- into the block table, the 8x8 block at every grid position that lies wholly
+  inside the quadrant, x and y in 0, 4, ..., 56: 225 blocks.
+
+The 31 grid positions that straddle a quadrant edge are not inserted; the local
+pattern and the predictors still reach them. Inserts are made in the order in
+which their last pixel arrives, and in order of x among those that complete in
+one beat.
+
+The lookups of a block are the four 8x8 sub-blocks at (0, 0), (8, 0), (0, 8)
+and (8, 8) in the block table, and the run at x = 0 of each of its 16 rows in the
+string table. A lookup hit is an entry that is valid and whose check bit equals
+the key's. Because runs are inserted on grid rows only, the lookups use every
+row, so any vertical offset meets a grid row.
+
+Candidates
+~~~~~~~~~~
+
+The dispatcher works one block at a time. It forms a list of candidates in this
+order and range-checks each by rule 3, dropping those that fail:
+
+1. predictors 0 to 6 of the LCU's header beat that are marked valid, as block
+   vectors from the block's position (enable bit 0);
+2. the hits of the four block lookups, sub-block by sub-block, newest entry
+   first; a hit at ring position (4 ex, 4 ey) from the lookup of sub-block
+   offset (ox, oy) gives the candidate at that position less (ox, oy)
+   (enable bit 1);
+3. the hits of the 16 string lookups, row 0 first, newest entry first; a hit
+   from row r gives the candidate at the entry's position less (0, r)
+   (enable bit 2);
+4. the local pattern: the centre, then the square rings 1 to 5 around it, 121
+   positions in all (enable bit 3). The centre is the block plus the vector of
+   the first valid predictor, or plus (-64, 0) when none is valid. Ring k starts
+   at offset (-k, -k) and walks along the top edge to (k, -k), down the right
+   edge to (k, k), back along the bottom edge to (-k, k) and up the left edge to
+   (-k, -k+1), 8k offsets in all.
+
+A hit's picture position follows from its ring position: it lies in the current
+LCU column when its parity equals the current LCU column's, else in the left
+column; its row is the current LCU row. An entry left from an older LCU can
+therefore name a position that holds other pixels now. Such a candidate is
+still legal and correctly costed, only unhelpful.
+
+No duplicates are removed. The local pattern centres on a predictor, not on the
+best predictor's measured cost, because costs exist only inside the lanes until
+the block's results leave.
+
+The valid candidates are dealt out in rounds of four, one a lane, in list
+order: round k gives candidates 4k to 4k+3 to lanes 0 to 3. A block takes at
+most R rounds, the round budget, and fewer when the list runs out; a lane
+without a candidate in a round gets an empty command. A block wholly outside the
+picture (X >= width or Y >= height) gets one round of empty commands, so all its
+words are marked empty. A round takes S cycles. A round starts once its
+candidates are known, so a list with many failures can delay it, but never
+changes which candidates it holds.
+
+The round budget R defaults to 34 P / 16 (34 at 16 pixels a cycle, 17 at 8).
+An LCU then takes 64 x 34 x 16 = 34,816 cycles of rounds at either setting and
+leaves 1,184 of the 36,000 cycles for block and quadrant changes: 8,704
+evaluations an LCU at 16 pixels, with the lanes busy 96.7% of the time, and
+4,352 at 8.
+
+Costs
+~~~~~
+
+For a candidate at picture position (X, Y) and the block at (Bx, By), the block
+vector is (dx, dy) = (X - Bx, Y - By). Its estimated bits are
+vbits = eg(|dx|) + eg(|dy|), where eg(v) = 2 floor(log2(v + 1)) + 1 is the
+length of a zero-order Exp-Golomb code. The dispatcher sends vbits with each
+candidate.
+
+For each sub-block a lane computes the SAD against the current block and the
+string length, which is the number of leading pixels, in raster order within
+the sub-block, that equal the candidate's exactly (0 to 16, 64 or 256).
+
+- A block vector costs SAD + lambda x vbits. The lane keeps the candidate with
+  the lowest cost, and the earlier one on a tie.
+- A string is the leading exact run, whose offset is the block vector, so its
+  distortion is zero and its cost is lambda x sbits with
+  sbits = vbits + eg(length). A string of length 0 is no result. The lane keeps
+  the longest string, then the one with fewer bits, then the earlier one.
+
+Lambda is an 8-bit integer. Costs are exact integers and never saturate within
+these ranges (at most 65,280 + 255 x 30 for a block vector).
+
+Merge
+~~~~~
+
+Each lane keeps its bests for the block in one of two banks of registers, and
+offers the 42 words of a finished block on ``res_`` while it fills the other
+bank with the next block. The merge pulls the four lanes' words in step,
+takes the best of the four (lowest cost for block vectors; longest string, then
+fewest bits for strings; the lower lane on a tie), forms the 96-bit result word
+and writes it into an output FIFO of eight words. It pulls only while the FIFO
+has room. The dispatcher starts a block only when every lane's spare bank is
+empty (``res_valid`` low on all four), so backpressure held on ``res_ready``
+stops the search without losing a result.
+
+The merge turns a lane's ring position back into a picture position with the
+block's quadrant q: the position lies in the current LCU when q = 3, or when
+q = 2 and yr < 64, and in the left LCU otherwise.
+
+Lane
+----
+
+Word column c = xr / 8 of ring row yr lies in bank (c + 2 yr) mod 8 at address
+2 yr + c / 8. A run of P pixels at any offset touches at most three consecutive
+word columns, so three different banks, and a window write beat touches one
+aligned pair of banks. The skew by row moves a candidate's banks by two on every
+row, so a write waits at most two cycles whatever the candidates are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage of one candidate row (one slice of P pixels)
+   * - 0
+     - eight bank addresses leave their registers
+   * - 1
+     - banks capture the addresses
+   * - 2
+     - read data registered beside each bank
+   * - 3
+     - bank select, three of eight words, registered after crossing the macro
+       row
+   * - 4
+     - pixel rotate by 0 to 7, registered
+   * - 5
+     - absolute differences, 4-pixel sums and exact-match flags, registered
+   * - 6
+     - 4x4, 8x8 and 16x16 sums and string lengths accumulated side by side
+
+That is six cycles against the limit of seven. Cost and compare follow at edges
+7 and 8. Window writes wait in a queue of four beats for a cycle in which their
+banks are not read, ``win_ready`` falls when the queue is full, and
+``win_idle`` shows it empty with no write in progress. The lane never stalls a
+read, so it stays in step with the current-row broadcast.
+
+Known limitations
+-----------------
+
+- The 31 block-hash grid positions of a quadrant that straddle its edges are not
+  inserted.
+- An insert of quadrant s-1 can evict a valid position before a lookup of
+  quadrant s reads it, so in normal operation hash hits depend on input timing.
+  Every reported vector is still legal and exactly costed.
