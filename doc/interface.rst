@@ -359,6 +359,12 @@ block vector and word 2i+1 the string of sub-block i (numbered as for results).
 ``cand_first`` may come only while ``res_valid`` is low, and then the lane
 starts a new bank of bests. Every block has at least one command.
 
+A block that finishes while the words of the previous block are still offered
+waits in its bank. It is offered from the cycle after the previous block's last
+word is taken, so ``res_valid`` then stays high without a gap, and
+``res_valid`` is low only when neither bank holds a finished block. The rise in
+cycle n + S + L + 3 holds when no earlier block is still offered.
+
 .. list-table:: Lane word, block vector (even words)
    :header-rows: 1
 

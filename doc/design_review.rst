@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case.
+The table keeps the result: the case, its severity, the fix or the reason for
+none, and the test or run that covers it. Test names are runs of the engine
+testbench (``tb/engine``) or of the lane testbench (``tb/lane``), given by their
+``+test=`` argument.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Runs inserted on every row store only yr / 4, so a run at ring row 13
+       reads back as row 12 and three string hits in four fetch the wrong row.
+       A 15-bit entry does not fit three to a 39-bit word.
+     - serious
+     - Runs are inserted on the 4-pixel grid in both directions. The current
+       block looks up the run of every row, so every vertical offset meets a
+       grid row.
+     - engine ``rows``: strings matching at row offsets 0 to 15, exact
+       results against the model
+   * - R2
+     - At 8 pixels a cycle a fixed budget of 34 rounds needs 69,632 cycles an
+       LCU against 36,000.
+     - serious
+     - The round budget defaults to 34 P / 16.
+     - engine ``workload`` at the chosen setting; the engine testbench built
+       with the other setting (``make bench-p8``)
+   * - R3
+     - Without a ready on the lanes' results, the 42 words of a block reach the
+       merge while the next block has started, and held ``res_ready`` loses
+       them at any FIFO depth.
+     - serious
+     - Two banks of bests in each lane, a ready on ``res_``, a merge that pulls
+       the four lanes in step, and a dispatcher that starts a block only when
+       every spare bank is empty.
+     - engine ``backpressure``; lane ``backpressure``
+   * - R4
+     - The divider's phase is set at power-up, so the AXI ports can sit 909 ps
+       off the chip's AXI clock. Resetting the divider from a reset either
+       deadlocks its synchronizer or stops AXI during a core reset.
+     - serious
+     - ``clk_phase`` from the chip's clock controller reloads the divider on
+       every edge, and the divider has no reset.
+     - engine ``axi`` (both phases of ``clk_phase``); engine ``resets``
+   * - R5
+     - The last window beat of quadrant s-2 can still wait in a lane's queue
+       when quadrant s starts and reads it.
+     - serious
+     - Each lane reports ``win_idle``, rule 1 waits for all four after the
+       last beat of s-2, and no beat of s-1 is sent before.
+     - engine ``schedule``; lane ``window``
+   * - R6
+     - A local pattern reads the same three banks for about 30 rounds, and an
+       in-order write queue stalls for 350 to 1,500 cycles a quadrant.
+     - serious
+     - The bank skew (c + 2 yr) mod 8 moves a candidate's banks by two on
+       every row, so a write waits at most two cycles.
+     - lane ``window``; engine ``workload`` (tight local pattern with
+       reconstruction arriving during the search)
+   * - R7
+     - The first block of a quadrant was looked up during the previous block,
+       before rule 1 held, so its hits depended on reconstruction timing.
+     - serious
+     - The first block's lookups wait for rule 1 while its predictor rounds
+       run.
+     - engine ``schedule`` and ``exact``
+   * - R8
+     - The top's own utilization was 43% in a 440 x 220 um outline.
+     - serious
+     - The outline is sized so that both levels start at 54%.
+     - floorplan check of the placed top (utilization figures)
+   * - R9
+     - 2,160 lines give 17 LCU rows, and 60 frames need 35,948 cycles an LCU.
+     - minor
+     - Blocks wholly outside the picture are not searched and their words are
+       empty.
+     - engine ``edge``
+   * - R10
+     - A lane width of 160 um is no multiple of the 0.048 um M5 pitch, so
+       mirrored lanes put pins off the top's tracks.
+     - minor
+     - The lane width is a multiple of the site and of the M5 pitch.
+     - floorplan check in CI
+   * - R11
+     - Summing 8x8 and 16x16 SADs from finished 4x4 results lands at edge 8.
+     - minor
+     - All three sizes are accumulated side by side at edge 6.
+     - lane ``latency`` (``row_latency_cycles``)
+   * - R12
+     - 31 of the 256 grid positions of a quadrant straddle its edges and are
+       not inserted into the block table.
+     - minor
+     - Not fixed, because it needs a line of partial hashes along each
+       quadrant edge. The local pattern and the predictors still reach those
+       positions, and the specification lists the limitation.
+     - none needed
+   * - R13
+     - Insertion delay counted into the output budgets gave a 285 ps cap.
+     - not a fault
+     - Budgets count from the mean clock arrival at the port registers. Every
+       port register must sit within 30 ps of that mean.
+     - sign-off ``clocks`` check
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``clk_phase`` is captured by the divider beside the clock pin about
+       50 ps after ``clk`` arrives, while the chip's flop that drives it is
+       balanced with port registers up to 550 ps later. With a 500 ps external
+       delay it arrives after the capture edge, and ``axi_clk`` runs in
+       antiphase. The port had no budget, so block sign-off and simulation both
+       passed.
+     - serious
+     - ``clk_phase`` has setup and hold budgets against ``clk`` at the block
+       pin, constrained in ``func`` and given in the integration notes.
+     - the ``func`` constraints at both corners (sign-off ``slack``)
+   * - C2
+     - The local pattern was to centre on the best predictor, but predictor
+       costs exist only inside the lanes until the block's results leave, so
+       the dispatcher would have to guess while the model used the true best.
+     - serious
+     - The specification centres the local pattern on the first valid
+       predictor, which both the RTL and the model use. No cost return port
+       is added, so the lane and its channel keep their pins.
+     - engine ``exact``, ``rows`` and ``edge`` (exact results against the
+       model)
+   * - C3
+     - A register write between pictures changed lambda in the middle of a
+       block still in search, so one block compared unlike costs.
+     - serious
+     - Lambda, round budget and enables are captured with each LCU's header
+       beat and picture size with the picture start, and travel with the LCU
+       through search and merge.
+     - engine ``resets`` (an AXI write and reset during traffic) and
+       ``enables``
+   * - C4
+     - The top's drop analysis had no load for the four lanes, whose macros and
+       cells draw most of the current through the top's M8 and M9 grid.
+     - serious
+     - The top's drop run loads each lane's supply pins with that lane's own
+       power from the lane's run, and a lane with zero load fails it.
+     - the top's ``ir`` check, which is not built yet
+   * - C5
+     - Runs meant for exact checking still let the reconstruction of quadrant
+       s-1 meet the lookups of quadrant s, so correct RTL could fail them.
+     - serious
+     - Exact runs hold the reconstruction of quadrant s-1 until every result of
+       quadrant s has left, and rule 1 then keeps inserts apart from lookups.
+     - engine ``exact``
