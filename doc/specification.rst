@@ -128,7 +128,7 @@ order, has its top-left pixel at (Lx, Ly). Its quadrants are numbered q = 0 to 3
 in z-order, and quadrants are numbered across the picture in coding order as
 s = 4n + q. Its 64 16x16 blocks are numbered b = 0 to 63 in z-order, so block
 b lies in quadrant b / 16. A block's sub-blocks are numbered in z-order within
-their size: 4x4 sub-block i lies at (4 (2 i3 + i1), 4 (2 i2 + i0)) for the bits
+their size: 4x4 sub-block i lies at (4 (2 i2 + i0), 4 (2 i3 + i1)) for the bits
 i3 i2 i1 i0 of i, 8x8 sub-block j at (8 (j mod 2), 8 (j / 2)), and the 16x16 at
 (0, 0).
 
@@ -210,28 +210,31 @@ order and range-checks each by rule 3, dropping those that fail:
 1. predictors 0 to 6 of the LCU's header beat that are marked valid, as block
    vectors from the block's position (enable bit 0);
 2. the hits of the four block lookups, sub-block by sub-block, newest entry
-   first; a hit at ring position (4 ex, 4 ey) from the lookup of sub-block
-   offset (ox, oy) gives the candidate at that position less (ox, oy)
-   (enable bit 1);
-3. the hits of the 16 string lookups, row 0 first, newest entry first; a hit
-   from row r gives the candidate at the entry's position less (0, r)
+   first; a hit at picture position (X, Y) from the lookup of sub-block offset
+   (ox, oy) gives the candidate at (X - ox, Y - oy) (enable bit 1);
+3. the hits of the 16 string lookups, row 0 first, newest entry first; a hit at
+   picture position (X, Y) from row r gives the candidate at (X, Y - r)
    (enable bit 2);
-4. the local pattern: the centre, then the square rings 1 to 5 around it, 121
+4. the local pattern: the centre, then the square rings 1 to 15 around it, 961
    positions in all (enable bit 3). The centre is the block plus the vector of
-   the first valid predictor, or plus (-64, 0) when none is valid. Ring k starts
-   at offset (-k, -k) and walks along the top edge to (k, -k), down the right
-   edge to (k, k), back along the bottom edge to (-k, k) and up the left edge to
-   (-k, -k+1), 8k offsets in all.
+   the first predictor that is marked valid and passes rule 3 for this block,
+   whatever enable bit 0 says, or the block plus (-64, 0) when there is none.
+   Ring k starts at offset (-k, -k) and walks along the top edge to (k, -k),
+   down the right edge to (k, k), back along the bottom edge to (-k, k) and up
+   the left edge to (-k, -k+1), 8k offsets in all.
 
-A hit's picture position follows from its ring position: it lies in the current
-LCU column when its parity equals the current LCU column's, else in the left
-column; its row is the current LCU row. An entry left from an older LCU can
+A hit's picture position follows from its entry: X is 4 ex plus 128 times the
+current LCU column when the entry's parity equals that column's, else the left
+column, and Y is 4 ey plus the current LCU row's top. The offsets are taken off
+in picture coordinates, never around the ring. An entry left from an older LCU can
 therefore name a position that holds other pixels now. Such a candidate is
 still legal and correctly costed, only unhelpful.
 
-No duplicates are removed. The local pattern centres on a predictor, not on the
-best predictor's measured cost, because costs exist only inside the lanes until
-the block's results leave.
+No duplicates are removed. The local pattern centres on a legal predictor, not
+on the best predictor's measured cost, because costs exist only inside the lanes
+until the block's results leave. It reaches 15 pixels from its centre, so that
+a block at the corner of its quadrant, whose pattern is mostly outside the
+reference area, still fills its round budget with valid candidates.
 
 The valid candidates are dealt out in rounds of four, one a lane, in list
 order: round k gives candidates 4k to 4k+3 to lanes 0 to 3. A block takes at
