@@ -1,0 +1,35 @@
+set macro_masters {fakeram_256x64}
+set extra_lefs {}
+set extra_libs {}
+
+# floorplan
+set target_utilization 0.54
+# 0.432 um is the least common multiple of the 0.054 um site and the 0.048 um
+# M5 pitch, and 2.16 um that of a row pair and the M4 pitch, so that mirrored
+# lanes keep the rows and tracks of the top.
+set width_pitch 0.432
+set height_pitch 2.16
+set bank_gap 6.48
+set pair_spacing 1.08
+set macro_halo 1.08
+set channel_edge top
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set top_routing_layer M6
+set grid_top_layer M6
+
+# taps
+set tap_distance 25
+
+# scan
+set scan_chains 4
+set scan_chain_offset 0
+set scan_exclude {}
+set scan_partitions {}
+
+# placement
+set place_density 0.62
