@@ -1,0 +1,39 @@
+module dispatch_status (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cur_accept,
+  input  logic        lcu_done,
+  input  logic        fifo_empty,
+  output logic        status_idle,
+  output logic [15:0] lcu_count
+);
+
+  logic [10:0] stream_beat;
+  logic [1:0]  lcus_inside;
+  logic        header_accept;
+
+  // one header and 1,024 block beats an LCU
+  assign header_accept = cur_accept & (stream_beat == 11'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_beat <= 11'd0;
+    end else if (cur_accept) begin
+      stream_beat <= (stream_beat == 11'd1024) ? 11'd0 : stream_beat + 11'd1;
+    end
+  end
+
+  // LCUs between their header beat and their last result word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lcus_inside <= 2'd0;
+      lcu_count <= 16'd0;
+    end else begin
+      lcus_inside <= lcus_inside + 2'(header_accept) - 2'(lcu_done);
+      lcu_count <= lcu_count + 16'(lcu_done);
+    end
+  end
+
+  assign status_idle = (lcus_inside == 2'd0) & fifo_empty;
+
+endmodule
