@@ -66,7 +66,8 @@ Findings of the first review
        in-order write queue stalls for 350 to 1,500 cycles a quadrant.
      - serious
      - The bank skew (c + 2 yr) mod 8 moves a candidate's banks by two on
-       every row, so a write waits at most two cycles.
+       every row, so a write waits a few cycles at most (two within a
+       candidate at 16 pixels a cycle).
      - lane ``window``; engine ``workload`` (tight local pattern with
        reconstruction arriving during the search)
    * - R7

@@ -395,7 +395,8 @@ cycle n + S + L + 3 holds when no earlier block is still offered.
    * - [6:0]
      - xr
 
-An empty word is all zeros. A window beat waits in the queue for a cycle in which
+An empty word is all zeros. ``res_data`` is undefined while ``res_valid`` is
+low. A window beat waits in the queue for a cycle in which
 neither of its banks is read; a read is never delayed. ``win_row`` and
 ``win_col`` name the ring position, so pixel i of the beat is written at
 xr = 16 ``win_col`` + i of ring row ``win_row``.

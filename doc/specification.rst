@@ -298,7 +298,10 @@ Word column c = xr / 8 of ring row yr lies in bank (c + 2 yr) mod 8 at address
 2 yr + c / 8. A run of P pixels at any offset touches at most three consecutive
 word columns, so three different banks, and a window write beat touches one
 aligned pair of banks. The skew by row moves a candidate's banks by two on every
-row, so a write waits at most two cycles whatever the candidates are.
+row. Within one candidate at 16 pixels a cycle a write therefore waits at most
+two cycles, whatever the candidates are. Across the change from one candidate
+to the next it can wait up to four, and at 8 pixels a cycle about six, which the
+queue of four beats absorbs.
 
 .. list-table::
    :header-rows: 1
