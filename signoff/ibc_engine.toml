@@ -1,5 +1,6 @@
 include = "signoff/ibc_engine.limits.toml"
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/ibc_engine/synth.v"
@@ -38,6 +39,9 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
 name = "fakeram7_256x256"
 
 [[macro]]
@@ -54,3 +58,62 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan, and the chains of the top and of the lanes are joined to the scan ports after the first placement"
+
+# Bumps of 16 um stand on a 43.2 um grid, VDD and VSS alternating in both
+# directions, 25 of each. Each bump feeds the M9 strap of its net below it at
+# three points along the pad.
+[power]
+sources.VDD = [
+    ["M9", 26.2, 15.6], ["M9", 26.2, 21.6], ["M9", 26.2, 27.6],
+    ["M9", 112.6, 15.6], ["M9", 112.6, 21.6], ["M9", 112.6, 27.6],
+    ["M9", 199.0, 15.6], ["M9", 199.0, 21.6], ["M9", 199.0, 27.6],
+    ["M9", 285.4, 15.6], ["M9", 285.4, 21.6], ["M9", 285.4, 27.6],
+    ["M9", 371.8, 15.6], ["M9", 371.8, 21.6], ["M9", 371.8, 27.6],
+    ["M9", 69.4, 58.8], ["M9", 69.4, 64.8], ["M9", 69.4, 70.8],
+    ["M9", 155.8, 58.8], ["M9", 155.8, 64.8], ["M9", 155.8, 70.8],
+    ["M9", 242.2, 58.8], ["M9", 242.2, 64.8], ["M9", 242.2, 70.8],
+    ["M9", 328.6, 58.8], ["M9", 328.6, 64.8], ["M9", 328.6, 70.8],
+    ["M9", 415.0, 58.8], ["M9", 415.0, 64.8], ["M9", 415.0, 70.8],
+    ["M9", 26.2, 102.0], ["M9", 26.2, 108.0], ["M9", 26.2, 114.0],
+    ["M9", 112.6, 102.0], ["M9", 112.6, 108.0], ["M9", 112.6, 114.0],
+    ["M9", 199.0, 102.0], ["M9", 199.0, 108.0], ["M9", 199.0, 114.0],
+    ["M9", 285.4, 102.0], ["M9", 285.4, 108.0], ["M9", 285.4, 114.0],
+    ["M9", 371.8, 102.0], ["M9", 371.8, 108.0], ["M9", 371.8, 114.0],
+    ["M9", 69.4, 145.2], ["M9", 69.4, 151.2], ["M9", 69.4, 157.2],
+    ["M9", 155.8, 145.2], ["M9", 155.8, 151.2], ["M9", 155.8, 157.2],
+    ["M9", 242.2, 145.2], ["M9", 242.2, 151.2], ["M9", 242.2, 157.2],
+    ["M9", 328.6, 145.2], ["M9", 328.6, 151.2], ["M9", 328.6, 157.2],
+    ["M9", 415.0, 145.2], ["M9", 415.0, 151.2], ["M9", 415.0, 157.2],
+    ["M9", 26.2, 188.4], ["M9", 26.2, 194.4], ["M9", 26.2, 200.4],
+    ["M9", 112.6, 188.4], ["M9", 112.6, 194.4], ["M9", 112.6, 200.4],
+    ["M9", 199.0, 188.4], ["M9", 199.0, 194.4], ["M9", 199.0, 200.4],
+    ["M9", 285.4, 188.4], ["M9", 285.4, 194.4], ["M9", 285.4, 200.4],
+    ["M9", 371.8, 188.4], ["M9", 371.8, 194.4], ["M9", 371.8, 200.4],
+]
+sources.VSS = [
+    ["M9", 66.8, 15.6], ["M9", 66.8, 21.6], ["M9", 66.8, 27.6],
+    ["M9", 153.2, 15.6], ["M9", 153.2, 21.6], ["M9", 153.2, 27.6],
+    ["M9", 239.6, 15.6], ["M9", 239.6, 21.6], ["M9", 239.6, 27.6],
+    ["M9", 326.0, 15.6], ["M9", 326.0, 21.6], ["M9", 326.0, 27.6],
+    ["M9", 412.4, 15.6], ["M9", 412.4, 21.6], ["M9", 412.4, 27.6],
+    ["M9", 23.6, 58.8], ["M9", 23.6, 64.8], ["M9", 23.6, 70.8],
+    ["M9", 110.0, 58.8], ["M9", 110.0, 64.8], ["M9", 110.0, 70.8],
+    ["M9", 196.4, 58.8], ["M9", 196.4, 64.8], ["M9", 196.4, 70.8],
+    ["M9", 282.8, 58.8], ["M9", 282.8, 64.8], ["M9", 282.8, 70.8],
+    ["M9", 369.2, 58.8], ["M9", 369.2, 64.8], ["M9", 369.2, 70.8],
+    ["M9", 66.8, 102.0], ["M9", 66.8, 108.0], ["M9", 66.8, 114.0],
+    ["M9", 153.2, 102.0], ["M9", 153.2, 108.0], ["M9", 153.2, 114.0],
+    ["M9", 239.6, 102.0], ["M9", 239.6, 108.0], ["M9", 239.6, 114.0],
+    ["M9", 326.0, 102.0], ["M9", 326.0, 108.0], ["M9", 326.0, 114.0],
+    ["M9", 412.4, 102.0], ["M9", 412.4, 108.0], ["M9", 412.4, 114.0],
+    ["M9", 23.6, 145.2], ["M9", 23.6, 151.2], ["M9", 23.6, 157.2],
+    ["M9", 110.0, 145.2], ["M9", 110.0, 151.2], ["M9", 110.0, 157.2],
+    ["M9", 196.4, 145.2], ["M9", 196.4, 151.2], ["M9", 196.4, 157.2],
+    ["M9", 282.8, 145.2], ["M9", 282.8, 151.2], ["M9", 282.8, 157.2],
+    ["M9", 369.2, 145.2], ["M9", 369.2, 151.2], ["M9", 369.2, 157.2],
+    ["M9", 66.8, 188.4], ["M9", 66.8, 194.4], ["M9", 66.8, 200.4],
+    ["M9", 153.2, 188.4], ["M9", 153.2, 194.4], ["M9", 153.2, 200.4],
+    ["M9", 239.6, 188.4], ["M9", 239.6, 194.4], ["M9", 239.6, 200.4],
+    ["M9", 326.0, 188.4], ["M9", 326.0, 194.4], ["M9", 326.0, 200.4],
+    ["M9", 412.4, 188.4], ["M9", 412.4, 194.4], ["M9", 412.4, 200.4],
+]
