@@ -1,7 +1,8 @@
 {
   "top": "ibc_engine",
   "files": [
-    "rtl/common/*.sv",
+    "rtl/common/ibc_pkg.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/lane/*.sv",
     "rtl/engine/*.sv"
   ],
