@@ -3,6 +3,7 @@ module cur_buffer #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          port_rst_n,
 
   input  logic                          cur_valid,
   output logic                          cur_ready,
@@ -69,11 +70,13 @@ module cur_buffer #(
   assign loadable[0] = (half_state[0] == EMPTY) | (half_state[0] == LOADING);
   assign loadable[1] = (half_state[1] == EMPTY) | (half_state[1] == LOADING);
 
+  // the port is gated with the synchronizer output, which falls without a
+  // clock, so it is low from the start of a reset.
   always_comb begin
     if (expect_header) begin
-      cur_ready = rst_n & ~clear_busy & ~next_lcu_present;
+      cur_ready = port_rst_n & ~clear_busy & ~next_lcu_present;
     end else begin
-      cur_ready = rst_n & ~clear_busy & loadable[beat_half];
+      cur_ready = port_rst_n & ~clear_busy & loadable[beat_half];
     end
   end
 

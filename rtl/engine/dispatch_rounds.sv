@@ -15,7 +15,11 @@ module dispatch_rounds #(
   input  logic [1:0][8:0]       step_y,
   input  logic [1:0][9:0]       step_vector_x,
   input  logic [1:0][8:0]       step_vector_y,
+  input  logic                  step_predict,
   output logic                  step_taken,
+  output logic                  check_busy,
+  output logic                  check_start,
+  output logic                  check_predict,
   output logic                  list_closed,
   output logic                  list_tag,
   output logic signed [9:0]     centre_x,
@@ -57,7 +61,6 @@ module dispatch_rounds #(
   localparam int WORDS_PER_BLOCK = 42;
 
   // range check and vector bits
-  logic [1:0]      candidate_ok;
   logic [1:0]      in_range;
   logic [1:0][4:0] candidate_bits;
 
@@ -79,7 +82,79 @@ module dispatch_rounds #(
     );
   end
 
-  assign candidate_ok = step_entry & in_range;
+  // check stage
+  // the range check and the vector bits are registered before the round
+  // slots see a step. a spare entry takes the next step while the slots hold
+  // the checked one, so the step register upstream sees a ready from a flop.
+  typedef struct packed {
+    logic            start;
+    logic            last;
+    logic            tag;
+    logic            predict;
+    logic [5:0]      block;
+    logic [1:0]      ok;
+    logic [1:0]      centre;
+    logic [1:0][6:0] x;
+    logic [1:0][6:0] y;
+    logic [1:0][3:0] bits;
+    logic [1:0][9:0] vector_x;
+    logic [1:0][8:0] vector_y;
+  } checked_step_t;
+
+  checked_step_t incoming;
+  checked_step_t checked;
+  checked_step_t spare;
+  logic          checked_valid;
+  logic          spare_valid;
+  logic          checked_free;
+  logic          checked_taken;
+
+  always_comb begin
+    incoming.start = step_start;
+    incoming.last = step_end;
+    incoming.tag = step_tag;
+    incoming.predict = step_predict;
+    incoming.block = step_block;
+    incoming.ok = step_entry & in_range;
+    incoming.centre = step_centre & in_range;
+    for (int e = 0; e < 2; e++) begin
+      incoming.x[e] = step_x[e][6:0];
+      incoming.y[e] = step_y[e][6:0];
+      incoming.bits[e] = candidate_bits[e][4:1];
+      incoming.vector_x[e] = step_vector_x[e];
+      incoming.vector_y[e] = step_vector_y[e];
+    end
+  end
+
+  assign step_taken = step_valid & ~spare_valid;
+  assign checked_free = ~checked_valid | checked_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (checked_free) begin
+      checked_valid <= spare_valid | step_valid;
+      spare_valid <= 1'b0;
+    end else if (step_taken) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checked_free & spare_valid) begin
+      checked <= spare;
+    end else if (checked_free & step_taken) begin
+      checked <= incoming;
+    end
+    if (~checked_free & step_taken) begin
+      spare <= incoming;
+    end
+  end
+
+  assign check_busy = checked_valid | spare_valid;
+  assign check_start = (checked_valid & checked.start) | (spare_valid & spare.start);
+  assign check_predict = (checked_valid & checked.predict) | (spare_valid & spare.predict);
 
   // round slots
   logic [1:0][3:0][6:0] slot_x;
@@ -98,6 +173,8 @@ module dispatch_rounds #(
   logic       fill;
   logic [2:0] fill_count;
   logic [5:0] rounds_done;
+  logic       round_final;
+  logic       budget_single;
   logic       closed;
   logic       tag;
 
@@ -113,8 +190,21 @@ module dispatch_rounds #(
   logic [1:0]      open_first;
   logic [1:0][3:0] write_enable;
   logic [1:0][3:0] write_source;
+  logic            closes_list;
+  logic            round_filled;
   logic            blocked;
   logic            issue;
+
+  // the round that fills next is the budget's last one. the comparison is
+  // kept in a register from the step before, and a step fills at most one
+  // round, so the slot logic never counts and compares in one go. the budget
+  // is loaded with the LCU at least two cycles before its first step gets
+  // here, so its own comparison can be registered as well.
+  assign closes_list = checked.start ? budget_single : round_final;
+
+  always_ff @(posedge clk) begin
+    budget_single <= round_budget == 6'd1;
+  end
 
   // entries are placed in list order. a full slot stays open until the next
   // valid entry or the end of the list shows whether its round is the last.
@@ -131,16 +221,16 @@ module dispatch_rounds #(
     open_first = '0;
     write_enable = '0;
     write_source = '0;
-    blocked = 1'b0;
+    round_filled = 1'b0;
 
-    if (step_start) begin
+    if (checked.start) begin
       next_rounds = 6'd0;
       next_closed = 1'b0;
-      next_tag = step_tag;
+      next_tag = checked.tag;
     end
 
     for (int e = 0; e < 2; e++) begin
-      if (candidate_ok[e] & ~next_closed) begin
+      if (checked.ok[e] & ~next_closed) begin
         if (next_count == 3'd4) begin
           seal[next_fill] = 1'b1;
           seal_count[next_fill] = 3'd4;
@@ -149,7 +239,6 @@ module dispatch_rounds #(
         end
 
         if (next_count == 3'd0) begin
-          blocked = blocked | sealed[next_fill];
           open_slot[next_fill] = 1'b1;
           open_first[next_fill] = next_rounds == 6'd0;
         end
@@ -160,7 +249,8 @@ module dispatch_rounds #(
 
         if (next_count == 3'd4) begin
           next_rounds = next_rounds + 6'd1;
-          if (next_rounds == round_budget) begin
+          round_filled = 1'b1;
+          if (closes_list) begin
             seal[next_fill] = 1'b1;
             seal_last[next_fill] = 1'b1;
             seal_count[next_fill] = 3'd4;
@@ -173,9 +263,8 @@ module dispatch_rounds #(
     end
 
     // end of list, with one round of empty commands when nothing was valid
-    if (step_end & ~next_closed) begin
+    if (checked.last & ~next_closed) begin
       if (next_count == 3'd0) begin
-        blocked = blocked | sealed[next_fill];
         open_slot[next_fill] = 1'b1;
         open_first[next_fill] = 1'b1;
       end
@@ -188,23 +277,32 @@ module dispatch_rounds #(
     end
   end
 
-  assign step_taken = step_valid & ~blocked;
+  // a step waits while a slot that it would open is still sealed. which
+  // slot it opens follows from the count and the entry flags alone, so this
+  // is worked out here in a few gates rather than at the end of the placement
+  // above, and the check stage learns early whether its step is taken.
+  assign blocked = ~(closed & ~checked.start)
+                 & (((fill_count == 3'd0) & ((|checked.ok) | checked.last) & sealed[fill])
+                  | ((fill_count == 3'd4) & (|checked.ok) & sealed[~fill])
+                  | ((fill_count == 3'd3) & (&checked.ok) & ~closes_list & sealed[~fill]));
+
+  assign checked_taken = checked_valid & ~blocked;
 
   // local pattern centre
   logic centre_found;
 
   always_ff @(posedge clk) begin
-    if (step_taken) begin
-      if (step_start) begin
-        centre_found <= |(step_centre & in_range);
-        centre_x <= (step_centre[0] & in_range[0]) ? step_vector_x[0]
-                  : ((step_centre[1] & in_range[1]) ? step_vector_x[1] : -10'sd64);
-        centre_y <= (step_centre[0] & in_range[0]) ? step_vector_y[0]
-                  : ((step_centre[1] & in_range[1]) ? step_vector_y[1] : 9'sd0);
-      end else if (~centre_found & |(step_centre & in_range)) begin
+    if (checked_taken) begin
+      if (checked.start) begin
+        centre_found <= |checked.centre;
+        centre_x <= checked.centre[0] ? checked.vector_x[0]
+                  : (checked.centre[1] ? checked.vector_x[1] : -10'sd64);
+        centre_y <= checked.centre[0] ? checked.vector_y[0]
+                  : (checked.centre[1] ? checked.vector_y[1] : 9'sd0);
+      end else if (~centre_found & |checked.centre) begin
         centre_found <= 1'b1;
-        centre_x <= (step_centre[0] & in_range[0]) ? step_vector_x[0] : step_vector_x[1];
-        centre_y <= (step_centre[0] & in_range[0]) ? step_vector_y[0] : step_vector_y[1];
+        centre_x <= checked.centre[0] ? checked.vector_x[0] : checked.vector_x[1];
+        centre_y <= checked.centre[0] ? checked.vector_y[0] : checked.vector_y[1];
       end
     end
   end
@@ -216,12 +314,18 @@ module dispatch_rounds #(
       fill <= 1'b0;
       fill_count <= 3'd0;
       rounds_done <= 6'd0;
+      round_final <= 1'b0;
       closed <= 1'b1;
       tag <= 1'b0;
-    end else if (step_taken) begin
+    end else if (checked_taken) begin
       fill <= next_fill;
       fill_count <= next_count;
       rounds_done <= next_rounds;
+      if (checked.start) begin
+        round_final <= round_budget == (round_filled ? 6'd2 : 6'd1);
+      end else if (round_filled) begin
+        round_final <= rounds_done + 6'd2 == round_budget;
+      end
       closed <= next_closed;
       tag <= next_tag;
     end
@@ -233,7 +337,7 @@ module dispatch_rounds #(
       head <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (step_taken & seal[s]) begin
+        if (checked_taken & seal[s]) begin
           sealed[s] <= 1'b1;
         end else if (issue & (head == s[0])) begin
           sealed[s] <= 1'b0;
@@ -247,10 +351,10 @@ module dispatch_rounds #(
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     always_ff @(posedge clk) begin
-      if (step_taken) begin
+      if (checked_taken) begin
         if (open_slot[s]) begin
           slot_first[s] <= open_first[s];
-          slot_block[s] <= step_block;
+          slot_block[s] <= checked.block;
           slot_lambda[s] <= lcu_lambda;
           slot_column[s] <= lcu_column;
           slot_row[s] <= lcu_row;
@@ -261,9 +365,9 @@ module dispatch_rounds #(
         end
         for (int p = 0; p < 4; p++) begin
           if (write_enable[s][p]) begin
-            slot_x[s][p] <= step_x[write_source[s][p]][6:0];
-            slot_y[s][p] <= step_y[write_source[s][p]][6:0];
-            slot_bits[s][p] <= candidate_bits[write_source[s][p]][4:1];
+            slot_x[s][p] <= checked.x[write_source[s][p]];
+            slot_y[s][p] <= checked.y[write_source[s][p]];
+            slot_bits[s][p] <= checked.bits[write_source[s][p]];
           end
         end
       end
@@ -346,10 +450,27 @@ module dispatch_rounds #(
   end
 
   // block descriptors
+  // taken from the round registers one cycle after the first round issues,
+  // so the descriptor registers, which sit toward the merge, load from flops.
+  // the next first round comes at least S cycles later.
+  logic [5:0] round_block;
+  logic [5:0] round_column;
+  logic [4:0] round_row;
+  logic       round_last;
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      round_block <= slot_block[head];
+      round_column <= slot_column[head];
+      round_row <= slot_row[head];
+      round_last <= slot_last[head];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_valid <= 1'b0;
-    end else if (issue & slot_first[head]) begin
+    end else if (cand_valid & cand_first) begin
       desc_valid <= 1'b1;
     end else if (desc_ready) begin
       desc_valid <= 1'b0;
@@ -357,21 +478,21 @@ module dispatch_rounds #(
   end
 
   always_ff @(posedge clk) begin
-    if (issue & slot_first[head]) begin
-      desc_block <= slot_block[head];
-      desc_lcu_column <= slot_column[head];
-      desc_lcu_row <= slot_row[head];
-      desc_lambda <= slot_lambda[head];
-      desc_last_of_lcu <= &slot_block[head];
+    if (cand_valid & cand_first) begin
+      desc_block <= round_block;
+      desc_lcu_column <= round_column;
+      desc_lcu_row <= round_row;
+      desc_lambda <= cand_lambda;
+      desc_last_of_lcu <= &round_block;
     end
   end
 
   // current block broadcast
   // slice k is requested in cycle n + 2 + k for a command at the lane pins
   // in cycle n. the buffer adds two cycles and the lane pipeline register one.
-  logic [1:0] bcast_delay;
-  logic [5:0] round_block;
-  logic       round_release;
+  // commands reach the lane pins through a channel register, one cycle after
+  // the command registers here.
+  logic [2:0] bcast_delay;
   logic       bcast_release;
   logic       bcast_final;
 
@@ -379,12 +500,12 @@ module dispatch_rounds #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bcast_delay <= 2'b00;
+      bcast_delay <= 3'b000;
       bcast_valid <= 1'b0;
       release_half <= 2'b00;
     end else begin
-      bcast_delay <= {bcast_delay[0], issue};
-      if (bcast_delay[1]) begin
+      bcast_delay <= {bcast_delay[1:0], issue};
+      if (bcast_delay[2]) begin
         bcast_valid <= 1'b1;
       end else if (bcast_final) begin
         bcast_valid <= 1'b0;
@@ -395,13 +516,9 @@ module dispatch_rounds #(
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      round_block <= slot_block[head];
-      round_release <= slot_last[head] & (&slot_block[head][4:0]);
-    end
-    if (bcast_delay[1]) begin
+    if (bcast_delay[2]) begin
       bcast_block <= round_block;
-      bcast_release <= round_release;
+      bcast_release <= round_last & (&round_block[4:0]);
       bcast_slice <= 5'd0;
     end else if (bcast_valid) begin
       bcast_slice <= bcast_slice + 5'd1;

@@ -10,6 +10,7 @@ module dispatch_status (
 
   logic [10:0] stream_beat;
   logic [1:0]  lcus_inside;
+  logic [15:0] lcu_count_next;
   logic        header_accept;
 
   // one header and 1,024 block beats an LCU
@@ -24,13 +25,19 @@ module dispatch_status (
   end
 
   // LCUs between their header beat and their last result word
+  // the count's increment is prepared ahead, because lcu_done comes from the
+  // merge at the far end of the channel.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lcus_inside <= 2'd0;
       lcu_count <= 16'd0;
+      lcu_count_next <= 16'd1;
     end else begin
       lcus_inside <= lcus_inside + 2'(header_accept) - 2'(lcu_done);
-      lcu_count <= lcu_count + 16'(lcu_done);
+      if (lcu_done) begin
+        lcu_count <= lcu_count_next;
+        lcu_count_next <= lcu_count_next + 16'd1;
+      end
     end
   end
 

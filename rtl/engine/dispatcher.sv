@@ -80,6 +80,9 @@ module dispatcher #(
   logic [1:0][8:0] held_vector_y;
   logic            list_closed;
   logic            list_tag;
+  logic            check_busy;
+  logic            check_start;
+  logic            check_predict;
 
   // LCU settings, taken once the LCU becomes current
   logic [7:0]        span_x;
@@ -117,7 +120,7 @@ module dispatcher #(
   logic step_taken;
 
   always_ff @(posedge clk) begin
-    if ((state == LOAD) & ~held_valid) begin
+    if ((state == LOAD) & ~held_valid & ~check_busy) begin
       if (remaining_x > 15'sd128) begin
         span_x <= 8'd128;
       end else begin
@@ -259,14 +262,17 @@ module dispatcher #(
   assign hit_phase = enable[1] | enable[2];
 
   // hit pairs without a hit take no step
-  always_comb begin
-    hit_pick = 30'd0;
+  // the lowest pair left is kept in a register beside the pairs, so a step
+  // starts from a one-hot pick rather than from a priority search.
+  function automatic logic [29:0] lowest_pair(input logic [29:0] pairs);
+    lowest_pair = 30'd0;
     for (int j = 29; j >= 0; j--) begin
-      if (hit_pairs[j]) begin
-        hit_pick = 30'd1 << j;
+      if (pairs[j]) begin
+        lowest_pair = 30'd1 << j;
       end
     end
-  end
+  endfunction
+
   assign phase_after_hits = enable[3] ? PATTERN : FINISH;
   assign phase_after_predict = hit_phase ? HITS : phase_after_hits;
   assign first_phase = outside ? FINISH : PREDICT;
@@ -320,9 +326,11 @@ module dispatcher #(
   assign {ring_x_second, ring_y_second} = ring_step(ring_x, ring_y, ring);
   assign {ring_x_next, ring_y_next, ring_next} = ring_double_step(ring_x, ring_y, ring);
 
-  // a start step still in the step register means the rounds logic has not
-  // seen this block yet, and its tag may then belong to the block before.
-  assign abandon = in_block & list_closed & (list_tag == tag) & ~(held_valid & held_start);
+  // a start step still in the step register or the check stage means the
+  // rounds logic has not seen this block yet, and its tag may then belong to
+  // the block before.
+  assign abandon = in_block & list_closed & (list_tag == tag) & ~(held_valid & held_start)
+                 & ~check_start;
 
   always_comb begin
     case (state)
@@ -374,7 +382,7 @@ module dispatcher #(
           end
         end
         LOAD: begin
-          if (~held_valid) begin
+          if (~held_valid & ~check_busy) begin
             state <= START;
           end
         end
@@ -431,10 +439,12 @@ module dispatcher #(
       ring <= 5'd0;
     end else if ((state == HITS) & ~hits_loaded) begin
       hit_pairs <= hit_pairs_found;
+      hit_pick <= lowest_pair(hit_pairs_found);
     end else if (advance & emit & (state == PREDICT)) begin
       predictor_step <= predictor_step + 2'd1;
     end else if (advance & emit & (state == HITS)) begin
       hit_pairs <= hit_pairs & ~hit_pick;
+      hit_pick <= lowest_pair(hit_pairs & ~hit_pick);
     end else if (advance & emit & (state == PATTERN)) begin
       pattern_step <= pattern_step + 9'd1;
       ring_x <= ring_x_next;
@@ -552,7 +562,7 @@ module dispatcher #(
 
   // the pattern centre is the first predictor that passes the range check,
   // so the pattern waits until the rounds logic has seen every predictor.
-  assign centre_pending = held_valid & held_predict;
+  assign centre_pending = (held_valid & held_predict) | check_predict;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -594,7 +604,11 @@ module dispatcher #(
     .step_y           (held_y),
     .step_vector_x    (held_vector_x),
     .step_vector_y    (held_vector_y),
+    .step_predict     (held_predict),
     .step_taken       (step_taken),
+    .check_busy       (check_busy),
+    .check_start      (check_start),
+    .check_predict    (check_predict),
     .list_closed      (list_closed),
     .list_tag         (list_tag),
     .centre_x         (centre_x),

@@ -51,7 +51,9 @@ module ibc_engine (
   logic       core_clk;
   logic       axi_clk;
   logic       core_reset_n;
+  logic       result_reset_n;
   logic       axi_reset_n;
+  logic [5:0] unit_reset_n;
   logic [3:0] lane_reset_n;
 
   clock_root u_clock_root (
@@ -63,13 +65,15 @@ module ibc_engine (
   );
 
   reset_root u_reset_root (
-    .core_clk     (core_clk),
-    .axi_clk      (axi_clk),
-    .core_rst_n   (core_rst_n),
-    .axi_rst_n    (axi_rst_n),
-    .core_reset_n (core_reset_n),
-    .axi_reset_n  (axi_reset_n),
-    .lane_reset_n (lane_reset_n)
+    .core_clk       (core_clk),
+    .axi_clk        (axi_clk),
+    .core_rst_n     (core_rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .core_reset_n   (core_reset_n),
+    .result_reset_n (result_reset_n),
+    .axi_reset_n    (axi_reset_n),
+    .unit_reset_n   (unit_reset_n),
+    .lane_reset_n   (lane_reset_n)
   );
 
   // register file
@@ -143,7 +147,8 @@ module ibc_engine (
     .PIXELS_PER_CYCLE (PIXELS_PER_CYCLE)
   ) u_cur_buffer (
     .clk                   (core_clk),
-    .rst_n                 (core_reset_n),
+    .rst_n                 (unit_reset_n[0]),
+    .port_rst_n            (core_reset_n),
     .cur_valid             (cur_valid),
     .cur_ready             (cur_ready),
     .cur_data              (cur_data),
@@ -196,7 +201,7 @@ module ibc_engine (
 
   hash_unit u_hash (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (unit_reset_n[1]),
     .clear_busy       (clear_busy),
     .ins_valid        (ins_valid),
     .ins_ready        (ins_ready),
@@ -246,7 +251,7 @@ module ibc_engine (
     .PIXELS_PER_CYCLE (PIXELS_PER_CYCLE)
   ) u_dispatcher (
     .clk                (core_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (unit_reset_n[2]),
     .next_lcu_valid     (next_lcu_valid),
     .next_half1_full    (next_half1_full),
     .current_predictors (current_predictors),
@@ -290,16 +295,17 @@ module ibc_engine (
   );
 
   // reconstruction
-  logic [3:0]   win_valid;
-  logic [3:0]   win_ready;
-  logic [6:0]   win_row;
-  logic [2:0]   win_col;
-  logic [127:0] win_data;
-  logic [3:0]   win_idle;
+  logic [3:0]       win_valid;
+  logic [3:0]       win_ready;
+  logic [1:0][6:0]  win_row;
+  logic [1:0][2:0]  win_col;
+  logic [1:0][127:0] win_data;
+  logic [3:0]       win_idle;
 
   recon_path u_recon (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (unit_reset_n[3]),
+    .port_rst_n     (core_reset_n),
     .clear_busy     (clear_busy),
     .rec_valid      (rec_valid),
     .rec_ready      (rec_ready),
@@ -329,7 +335,8 @@ module ibc_engine (
 
   merge u_merge (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (unit_reset_n[4]),
+    .port_rst_n       (result_reset_n),
     .lane_res_valid   (lane_res_valid),
     .lane_res_ready   (lane_res_ready),
     .lane_res_data    (lane_res_data),
@@ -349,7 +356,7 @@ module ibc_engine (
 
   dispatch_status u_status (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (unit_reset_n[5]),
     .cur_accept  (cur_valid & cur_ready),
     .lcu_done    (lcu_done),
     .fifo_empty  (fifo_empty),
@@ -357,36 +364,67 @@ module ibc_engine (
     .lcu_count   (lcu_count)
   );
 
-  // current rows to the lanes
-  // one register stage in the channel, counted in the broadcast timing.
-  logic [SLICE_BITS-1:0] lane_cur_data;
+  // lane channel registers
+  // every lane input leaves a register beside the lane's pins. lanes 0 and 2
+  // face each other across the channel, as do lanes 1 and 3, so the shared
+  // inputs have one copy a pair. both stages count in the broadcast timing.
+  logic [1:0][SLICE_BITS-1:0] lane_cur_data;
+  logic [1:0]                 lane_cand_valid;
+  logic [1:0]                 lane_cand_first;
+  logic [1:0]                 lane_cand_last;
+  logic [1:0][7:0]            lane_cand_lambda;
+  logic [3:0]                 lane_cand_use;
+  logic [3:0][6:0]            lane_cand_x;
+  logic [3:0][6:0]            lane_cand_y;
+  logic [3:0][3:0]            lane_cand_bits;
 
   always_ff @(posedge core_clk) begin
-    lane_cur_data <= bcast_data;
+    lane_cur_data <= {2{bcast_data}};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!unit_reset_n[2]) begin
+      lane_cand_valid <= 2'b00;
+    end else begin
+      lane_cand_valid <= {2{cand_valid}};
+    end
+  end
+
+  // vbits is even, so its low bit is tied at the lane pins
+  always_ff @(posedge core_clk) begin
+    lane_cand_first <= {2{cand_first}};
+    lane_cand_last <= {2{cand_last}};
+    lane_cand_lambda <= {2{cand_lambda}};
+    lane_cand_use <= cand_use;
+    lane_cand_x <= cand_x;
+    lane_cand_y <= cand_y;
+    for (int i = 0; i < 4; i++) begin
+      lane_cand_bits[i] <= cand_bits[i][4:1];
+    end
   end
 
   // lanes
   ibc_lane u_lane0 (
     .clk        (core_clk),
     .rst_n      (lane_reset_n[0]),
-    .cand_valid (cand_valid),
-    .cand_use   (cand_use[0]),
-    .cand_first (cand_first),
-    .cand_last  (cand_last),
-    .cand_x     (cand_x[0]),
-    .cand_y     (cand_y[0]),
-    .cand_bits  (cand_bits[0]),
-    .cur_data   (lane_cur_data),
+    .cand_valid (lane_cand_valid[0]),
+    .cand_use   (lane_cand_use[0]),
+    .cand_first (lane_cand_first[0]),
+    .cand_last  (lane_cand_last[0]),
+    .cand_x     (lane_cand_x[0]),
+    .cand_y     (lane_cand_y[0]),
+    .cand_bits  ({lane_cand_bits[0], 1'b0}),
+    .cur_data   (lane_cur_data[0]),
     .win_valid  (win_valid[0]),
     .win_ready  (win_ready[0]),
-    .win_row    (win_row),
-    .win_col    (win_col),
-    .win_data   (win_data),
+    .win_row    (win_row[0]),
+    .win_col    (win_col[0]),
+    .win_data   (win_data[0]),
     .win_idle   (win_idle[0]),
     .res_valid  (lane_res_valid[0]),
     .res_ready  (lane_res_ready[0]),
     .res_data   (lane_res_data[0]),
-    .cfg_lambda (cand_lambda),
+    .cfg_lambda (lane_cand_lambda[0]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:4]),
@@ -396,24 +434,24 @@ module ibc_engine (
   ibc_lane u_lane1 (
     .clk        (core_clk),
     .rst_n      (lane_reset_n[1]),
-    .cand_valid (cand_valid),
-    .cand_use   (cand_use[1]),
-    .cand_first (cand_first),
-    .cand_last  (cand_last),
-    .cand_x     (cand_x[1]),
-    .cand_y     (cand_y[1]),
-    .cand_bits  (cand_bits[1]),
-    .cur_data   (lane_cur_data),
+    .cand_valid (lane_cand_valid[1]),
+    .cand_use   (lane_cand_use[1]),
+    .cand_first (lane_cand_first[1]),
+    .cand_last  (lane_cand_last[1]),
+    .cand_x     (lane_cand_x[1]),
+    .cand_y     (lane_cand_y[1]),
+    .cand_bits  ({lane_cand_bits[1], 1'b0}),
+    .cur_data   (lane_cur_data[1]),
     .win_valid  (win_valid[1]),
     .win_ready  (win_ready[1]),
-    .win_row    (win_row),
-    .win_col    (win_col),
-    .win_data   (win_data),
+    .win_row    (win_row[1]),
+    .win_col    (win_col[1]),
+    .win_data   (win_data[1]),
     .win_idle   (win_idle[1]),
     .res_valid  (lane_res_valid[1]),
     .res_ready  (lane_res_ready[1]),
     .res_data   (lane_res_data[1]),
-    .cfg_lambda (cand_lambda),
+    .cfg_lambda (lane_cand_lambda[1]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[11:8]),
@@ -423,24 +461,24 @@ module ibc_engine (
   ibc_lane u_lane2 (
     .clk        (core_clk),
     .rst_n      (lane_reset_n[2]),
-    .cand_valid (cand_valid),
-    .cand_use   (cand_use[2]),
-    .cand_first (cand_first),
-    .cand_last  (cand_last),
-    .cand_x     (cand_x[2]),
-    .cand_y     (cand_y[2]),
-    .cand_bits  (cand_bits[2]),
-    .cur_data   (lane_cur_data),
+    .cand_valid (lane_cand_valid[0]),
+    .cand_use   (lane_cand_use[2]),
+    .cand_first (lane_cand_first[0]),
+    .cand_last  (lane_cand_last[0]),
+    .cand_x     (lane_cand_x[2]),
+    .cand_y     (lane_cand_y[2]),
+    .cand_bits  ({lane_cand_bits[2], 1'b0}),
+    .cur_data   (lane_cur_data[0]),
     .win_valid  (win_valid[2]),
     .win_ready  (win_ready[2]),
-    .win_row    (win_row),
-    .win_col    (win_col),
-    .win_data   (win_data),
+    .win_row    (win_row[0]),
+    .win_col    (win_col[0]),
+    .win_data   (win_data[0]),
     .win_idle   (win_idle[2]),
     .res_valid  (lane_res_valid[2]),
     .res_ready  (lane_res_ready[2]),
     .res_data   (lane_res_data[2]),
-    .cfg_lambda (cand_lambda),
+    .cfg_lambda (lane_cand_lambda[0]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:12]),
@@ -450,24 +488,24 @@ module ibc_engine (
   ibc_lane u_lane3 (
     .clk        (core_clk),
     .rst_n      (lane_reset_n[3]),
-    .cand_valid (cand_valid),
-    .cand_use   (cand_use[3]),
-    .cand_first (cand_first),
-    .cand_last  (cand_last),
-    .cand_x     (cand_x[3]),
-    .cand_y     (cand_y[3]),
-    .cand_bits  (cand_bits[3]),
-    .cur_data   (lane_cur_data),
+    .cand_valid (lane_cand_valid[1]),
+    .cand_use   (lane_cand_use[3]),
+    .cand_first (lane_cand_first[1]),
+    .cand_last  (lane_cand_last[1]),
+    .cand_x     (lane_cand_x[3]),
+    .cand_y     (lane_cand_y[3]),
+    .cand_bits  ({lane_cand_bits[3], 1'b0}),
+    .cur_data   (lane_cur_data[1]),
     .win_valid  (win_valid[3]),
     .win_ready  (win_ready[3]),
-    .win_row    (win_row),
-    .win_col    (win_col),
-    .win_data   (win_data),
+    .win_row    (win_row[1]),
+    .win_col    (win_col[1]),
+    .win_data   (win_data[1]),
     .win_idle   (win_idle[3]),
     .res_valid  (lane_res_valid[3]),
     .res_ready  (lane_res_ready[3]),
     .res_data   (lane_res_data[3]),
-    .cfg_lambda (cand_lambda),
+    .cfg_lambda (lane_cand_lambda[1]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[19:16]),

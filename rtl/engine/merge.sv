@@ -1,6 +1,7 @@
 module merge (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            port_rst_n,
 
   input  logic [3:0]      lane_res_valid,
   output logic [3:0]      lane_res_ready,
@@ -39,6 +40,7 @@ module merge (
   descriptor_t desc_incoming;
   descriptor_t desc_head;
   logic [1:0]  desc_count;
+  logic [1:0]  desc_count_next;
   logic        desc_push;
   logic        desc_pop;
 
@@ -57,7 +59,7 @@ module merge (
     if (!rst_n) begin
       desc_count <= 2'd0;
     end else begin
-      desc_count <= desc_count + {1'b0, desc_push} - {1'b0, desc_pop};
+      desc_count <= desc_count_next;
     end
   end
 
@@ -74,21 +76,37 @@ module merge (
   end
 
   // pull from the lanes
-  logic       pull_allowed;
+  // lane_res_ready leaves a register that holds the pull condition of the
+  // cycle, worked out a cycle ahead from the next counts. a word that leaves
+  // the FIFO in this cycle is not counted, because res_ready comes from the
+  // far port, so the room is underestimated by at most one word. the lanes
+  // run in step, so a ready that does not wait for res_valid takes the same
+  // words.
+  logic       pull_ready;
   logic       pull;
   logic [5:0] word_index;
   logic       last_word;
   logic       a_valid;
   logic       b_valid;
+  logic       pop;
   logic [$clog2(FIFO_DEPTH):0] fifo_count;
-  logic [$clog2(FIFO_DEPTH):0] fifo_used;
+  logic [$clog2(FIFO_DEPTH):0] fifo_used_next;
 
-  assign fifo_used = fifo_count + {3'd0, a_valid} + {3'd0, b_valid};
-  assign pull_allowed = (desc_count != 2'd0) & (fifo_used < 4'(FIFO_DEPTH));
-  assign pull = (&lane_res_valid) & pull_allowed;
-  assign lane_res_ready = {4{pull}};
+  assign pull = (&lane_res_valid) & pull_ready;
+  assign lane_res_ready = {4{pull_ready}};
   assign last_word = word_index == 6'(WORDS_PER_BLOCK - 1);
   assign desc_pop = pull & last_word;
+
+  assign desc_count_next = desc_count + {1'b0, desc_push} - {1'b0, desc_pop};
+  assign fifo_used_next = fifo_count + {3'd0, b_valid} + {3'd0, pull} + {3'd0, a_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pull_ready <= 1'b0;
+    end else begin
+      pull_ready <= (desc_count_next != 2'd0) & (fifo_used_next < 4'(FIFO_DEPTH));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,6 +117,8 @@ module merge (
   end
 
   // stage a, lane words
+  // loaded every cycle and used only under a_valid, so the lane words need
+  // no enable from the pull
   logic [3:0][31:0] a_words;
   logic [5:0]       a_index;
   descriptor_t      a_desc;
@@ -113,12 +133,10 @@ module merge (
   end
 
   always_ff @(posedge clk) begin
-    if (pull) begin
-      a_words <= lane_res_data;
-      a_index <= word_index;
-      a_desc <= desc_head;
-      a_last <= desc_head.last_of_lcu & last_word;
-    end
+    a_words <= lane_res_data;
+    a_index <= word_index;
+    a_desc <= desc_head;
+    a_last <= desc_head.last_of_lcu & last_word;
   end
 
   // best of four, the lower lane on a tie
@@ -238,7 +256,7 @@ module merge (
 
   // output fifo
   logic [69:0] head;
-  logic        pop;
+  logic        fifo_filled;
 
   assign pop = res_valid & res_ready;
 
@@ -252,10 +270,12 @@ module merge (
     .push_data ({b_last, result}),
     .pop       (pop),
     .head_data (head),
-    .count     (fifo_count)
+    .count     (fifo_count),
+    .filled    (fifo_filled)
   );
 
-  assign res_valid = (fifo_count != '0) & rst_n;
+  // gated with a synchronizer output, which falls without a clock
+  assign res_valid = fifo_filled & port_rst_n;
   assign res_data = {head[68:0], 27'd0};
   assign fifo_empty = (fifo_count == '0) & ~a_valid & ~b_valid;
 

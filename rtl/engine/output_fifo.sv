@@ -8,7 +8,8 @@ module output_fifo #(
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
   output logic [WIDTH-1:0]           head_data,
-  output logic [$clog2(DEPTH):0]     count
+  output logic [$clog2(DEPTH):0]     count,
+  output logic                       filled
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -16,6 +17,7 @@ module output_fifo #(
   logic [WIDTH-1:0]        entries [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count_next;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -28,6 +30,7 @@ module output_fifo #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      filled <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
@@ -35,9 +38,12 @@ module output_fifo #(
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + {{POINTER_BITS{1'b0}}, push} - {{POINTER_BITS{1'b0}}, pop};
+      count <= count_next;
+      filled <= count_next != '0;
     end
   end
+
+  assign count_next = count + {{POINTER_BITS{1'b0}}, push} - {{POINTER_BITS{1'b0}}, pop};
 
   assign head_data = entries[read_pointer];
 

@@ -93,21 +93,25 @@ module lane_accumulate #(
   end
 
   // 16x16
-  logic        start16;
-  logic [8:0]  full_run16;
-  logic [15:0] sum16;
-  logic [4:0]  lead16;
+  // the SAD is kept as two partial sums over half the groups each and added
+  // where the cost stage reads it, because all groups and the running total
+  // in one cycle were too slow.
+  logic             start16;
+  logic [8:0]       full_run16;
+  logic [1:0][15:0] half_sum16;
+  logic [1:0][15:0] half_sad16;
+  logic [4:0]       lead16;
 
   assign start16 = (slice == '0);
   assign full_run16 = 9'(slice) * 9'(PIXELS_PER_CYCLE);
 
   always_comb begin
     logic running;
-    sum16 = '0;
+    half_sum16 = '0;
     lead16 = '0;
     running = 1'b1;
     for (int group = 0; group < GROUPS; group++) begin
-      sum16 = sum16 + 16'(sums[group]);
+      half_sum16[(2 * group) / GROUPS] = half_sum16[(2 * group) / GROUPS] + 16'(sums[group]);
       lead16 = lead16 + (running ? 5'(leads[group]) : 5'd0);
       running = running && leads[group][2];
     end
@@ -115,11 +119,15 @@ module lane_accumulate #(
 
   always_ff @(posedge clk) begin
     if (valid) begin
-      sad16 <= (start16 ? 16'd0 : sad16) + sum16;
+      for (int h = 0; h < 2; h++) begin
+        half_sad16[h] <= (start16 ? 16'd0 : half_sad16[h]) + half_sum16[h];
+      end
     end
     if (valid && (start16 || length16 == full_run16)) begin
       length16 <= full_run16 + 9'(lead16);
     end
   end
+
+  assign sad16 = half_sad16[0] + half_sad16[1];
 
 endmodule

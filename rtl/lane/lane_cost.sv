@@ -58,13 +58,29 @@ module lane_cost (
   for (genvar index = 0; index < 21; index++) begin : g_sub_block
     localparam int COST_WIDTH = (index < 16) ? 14 : (index < 20) ? 15 : 17;
     localparam int LENGTH_WIDTH = (index < 16) ? 5 : (index < 20) ? 7 : 9;
+    localparam int LOW_WIDTH = COST_WIDTH / 2;
+    localparam int HIGH_WIDTH = COST_WIDTH - LOW_WIDTH;
 
     logic [COST_WIDTH-1:0]   cost_register;
     logic [LENGTH_WIDTH-1:0] length_register;
+    logic [COST_WIDTH-1:0]   sad_term;
+    logic [COST_WIDTH-1:0]   vector_term;
+    logic [LOW_WIDTH:0]      low_sum;
+    logic [HIGH_WIDTH-1:0]   high_sum;
+    logic [HIGH_WIDTH-1:0]   high_sum_carry;
+
+    // carry select
+    // the upper half is added for both carries, so no carry runs through
+    // the whole width. synthesis builds a ripple adder here otherwise.
+    assign sad_term = COST_WIDTH'(sad[index]);
+    assign vector_term = COST_WIDTH'(vector_cost);
+    assign low_sum = (LOW_WIDTH + 1)'(sad_term[LOW_WIDTH-1:0]) + (LOW_WIDTH + 1)'(vector_term[LOW_WIDTH-1:0]);
+    assign high_sum = sad_term[COST_WIDTH-1:LOW_WIDTH] + vector_term[COST_WIDTH-1:LOW_WIDTH];
+    assign high_sum_carry = sad_term[COST_WIDTH-1:LOW_WIDTH] + vector_term[COST_WIDTH-1:LOW_WIDTH] + HIGH_WIDTH'(1);
 
     always_ff @(posedge clk) begin
       if (load) begin
-        cost_register <= COST_WIDTH'(sad[index]) + COST_WIDTH'(vector_cost);
+        cost_register <= {low_sum[LOW_WIDTH] ? high_sum_carry : high_sum, low_sum[LOW_WIDTH-1:0]};
         length_register <= LENGTH_WIDTH'(run[index]);
         string_bits[index] <= 6'(vector_bits) + 6'(golomb_bits(run[index]));
       end
