@@ -40,3 +40,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into chains by location after the first placement"
+
+# Shift mode holds every bank write, which the RTL shows but a netlist with
+# stitched chains cannot: there scan_en shifts every flop. The run therefore
+# counts for coverage and mutants and stays out of the netlist simulations.
+[[extra_bench]]
+top = "ibc_lane_tb"
+files = ["tb/lane/ibc_lane_tb.sv"]
+plusargs = ["+test=shift +seed=4"]
