@@ -338,3 +338,84 @@ Known limitations
 - An insert of quadrant s-1 can evict a valid position before a lookup of
   quadrant s reads it, so in normal operation hash hits depend on input timing.
   Every reported vector is still legal and exactly costed.
+
+Sizing
+------
+
+Cells were counted at the first synthesis of each level at the slow corner,
+with LVT, RVT and SLVT cells, clock gating and every register kept. The lane
+came to 14,234 cells at 16 pixels a cycle, and a trial at 8 pixels gave about
+10% fewer. Both settings stay well below the estimate of 24,000 cells, and 16
+is the nearer, so ``PIXELS_PER_CYCLE`` is 16. The lane is therefore off its
+estimate, and its planned size is corrected to 15,000 cells. The top came to 15,383
+cells with the lanes as hardened blocks, against 14,000 planned, and to 16,981
+once its ports and the channel were registered for timing (see the run record
+on placement timing). Its planned size is corrected to 17,000. No function was
+added or removed to move either figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first synthesis
+     - at the last layout
+     - registers
+     - planned
+   * - ``ibc_lane``
+     - 14,234
+     - 14,941
+     - 4,997
+     - 15,000
+   * - ``ibc_engine`` (own cells)
+     - 15,383
+     - 16,981
+     - 5,617
+     - 17,000
+
+Floorplan
+---------
+
+Each level starts at 54% utilization, counting cells at the size of their scan
+flops, plus the macros.
+
+The lane's width follows from its bank row: four face-to-face pairs of 16.72 um
+banks with a 6.48 um register gap between the faces and 1.08 um between pairs,
+rounded up to 0.432 um, the least common multiple of the 0.054 um site and the
+0.048 um M5 pitch. Its height then gives the utilization, in steps of 2.16 um (a
+row pair and the M4 pitch). The lane is 163.296 x 99.36 um. The banks form one
+row along the lane's outer edge, mirrored MY then R0 so that both pin edges of
+a pair face the gap. The lane's signal pins are on its channel edge, and ``clk``
+is 2 um from the corner at the channel crossing. The lane routes on M2 to M6
+and ends its grid on M6.
+
+The top is 450.144 x 209.52 um, about 2.15:1. The west band is 111.888 um wide
+and holds the two hash tables and the two stacked buffer macros in three
+columns, facing west, with the input registers by the west pins and the
+register file at the north end by the AXI pins. The lanes sit 2 x 2 east of the
+band: ``u_lane0`` southwest in R0, ``u_lane1`` southeast in MY, ``u_lane2``
+northwest in MX and ``u_lane3`` northeast in R180. The north-south channel is
+11.64 um and the east-west channel 10.80 um. The mirrored lanes are moved 24 nm
+west so that their channel pins stay on the top's M5 tracks. The top routes
+signals on M1 to M7 and carries power alone on M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lane
+     - top
+   * - outline
+     - 163.296 x 99.36 um
+     - 450.144 x 209.52 um
+   * - macros
+     - 8 x ``fakeram_256x64``
+     - 2 x ``fakeram7_2048x39``, 2 x ``fakeram7_256x256``, 4 lanes
+   * - signal layers
+     - M2 to M6
+     - M1 to M7
+   * - supply layers
+     - to M6
+     - M7 to M9, M8 and M9 power only
+   * - scan chains
+     - 4
+     - 4, plus 16 through the lanes
