@@ -15,3 +15,8 @@ synthesize = mkdir -p $(dir $(2)) && \
 layout = env $(3) FLOW_HOOKS=tools/hooks PLATFORM_DIR='$(PLATFORM_DIR)' \
 	laypnr -exit -no_splash -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 \
 	|| (tail -30 $(2); exit 1)
+
+# equivalence: top, netlist, work folder, sources, black boxes, synthesis stages
+equivalence = env EQ_TOP='$(1)' EQ_NETLIST='$(2)' EQ_WORK='$(3)' EQ_SOURCES='$(4)' EQ_BOXES='$(5)' \
+	EQ_STAGES='$(6)' EQ_THREADS='$(LAYOUT_THREADS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
+	tools/equivalence.sh > $(3).log 2>&1 || (tail -20 $(3).log; exit 1)
