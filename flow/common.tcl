@@ -5,20 +5,41 @@ source flow/$level/settings.tcl
 
 set site_width 0.054
 set row_height 0.27
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+    DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
 
-proc read_libraries {{corner SS}} {
+proc library_files {corner} {
     global platform macro_masters extra_libs
+    set files {}
     foreach vt {RVT LVT SLVT} {
         foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
+            lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
         }
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
     foreach master $macro_masters {
-        read_liberty $platform/lib/NLDM/$master.lib
+        lappend files $platform/lib/NLDM/$master.lib
     }
     foreach view $extra_libs {
-        read_liberty [string map [list _SS.lib _$corner.lib] $view]
+        lappend files [string map [list _SS.lib _$corner.lib] $view]
+    }
+    return $files
+}
+
+proc read_libraries {{corner SS}} {
+    foreach file [library_files $corner] {
+        read_liberty $file
+    }
+}
+
+# The fakeram views are typical only, so the same file serves both corners.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach {corner kit_corner} {slow SS fast FF} {
+        foreach file [library_files $kit_corner] {
+            read_liberty -corner $corner $file
+        }
     }
 }
 
@@ -54,6 +75,60 @@ proc run_hook {name} {
     set hook $::env(FLOW_HOOKS)/$name.tcl
     if {[file exists $hook]} {
         source $hook
+    }
+}
+
+# Moves the pins of the top or bottom edge, in their order, onto free M5 track
+# pairs clear of the strap pairs of that layer, because the router cannot reach
+# a pin that stands over a strap. An excluded span would split ordered buses.
+proc pins_off_straps {edge layer fixed offset pitch pair_width clearance depth} {
+    set block [ord::get_db_block]
+    set unit [[ord::get_db] getDbuPerMicron]
+    set die [$block getDieArea]
+    set width [expr {double([$die xMax]) / $unit}]
+    set edge_y [expr {$edge eq "top" ? [$die yMax] : [$die yMin]}]
+
+    set pins {}
+    set fixed_x {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set box [$bterm getBBox]
+        if {[$box yMax] != $edge_y && [$box yMin] != $edge_y} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+        if {[$bterm getName] in $fixed} {
+            lappend fixed_x $x
+        } else {
+            lappend pins [list $x [$bterm getName]]
+        }
+    }
+
+    set slots {}
+    for {set x 2.012} {$x < $width - 2.0} {set x [expr {$x + 0.096}]} {
+        set phase [expr {fmod($x - $offset + $pitch, $pitch)}]
+        if {$phase > $pitch - $clearance || $phase < $pair_width + $clearance} continue
+        set near 0
+        foreach other $fixed_x {
+            if {abs($x - $other) < 0.3} {
+                set near 1
+            }
+        }
+        if {!$near} {
+            lappend slots $x
+        }
+    }
+
+    set next 0
+    foreach pin [lsort -real -index 0 $pins] {
+        lassign $pin x name
+        while {$next < [llength $slots] && [lindex $slots $next] < $x - 0.5} {
+            incr next
+        }
+        if {$next >= [llength $slots]} {
+            error "pins: no track left on the $edge edge for $name"
+        }
+        place_pin -pin_name $name -layer $layer -location [list [lindex $slots $next] [expr {double($edge_y) / $unit}]] \
+            -pin_size [list 0.024 $depth] -force_to_die_boundary
+        incr next
     }
 }
 
@@ -108,6 +183,25 @@ proc report_stage {name} {
     report_tns -digits 1 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     report_checks -path_delay max -format full_clock_expanded -digits 1 >> $report
+}
+
+# Buffers and inverters that drive nothing, such as those that fed a scan port
+# before the chains took it over.
+proc remove_dangling_buffers {} {
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            set removed 1
+        }
+    }
 }
 
 proc remove_unused_ties {} {

@@ -2,7 +2,24 @@ source flow/common.tcl
 
 read_stage pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+set_dont_use $dont_use_cells
+
+# clock root
+# The divider and the clock mux are fixed on the rows beside the clk pin, so
+# that the divided clock reaches the mux through no long wire.
+set block [ord::get_db_block]
+set unit [[ord::get_db] getDbuPerMicron]
+set clock_box [[$block findBTerm clk] getBBox]
+set row 2
+foreach name $clock_root_cells {
+    set inst [$block findInst $name]
+    set x [expr {round(ceil(([$clock_box xMin] + $unit) / ($site_width * $unit)) * $site_width * $unit)}]
+    set y [expr {round($row * $row_height * $unit)}]
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr row
+}
 
 run_hook place
 
@@ -14,6 +31,14 @@ global_connect
 # placement with the chains
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
+
+# port buffers
+# Case analysis would keep test_mode and scan_en unbuffered, so both are freed
+# for this step. scan_en stays free, so that repair gives it a buffer tree.
+unset_case_analysis [get_ports {test_mode scan_en}]
+buffer_ports
+set_case_analysis 0 [get_ports test_mode]
+
 repair_design
 detailed_placement
 check_placement

@@ -92,6 +92,7 @@ foreach {instance first_port} $scan_partitions {
     }
 }
 
+remove_dangling_buffers
 remove_unused_ties
 
 # port nets

@@ -19,7 +19,12 @@ sdc = ["constraints/ibc_engine.shift.sdc"]
 # arrival, because it only loads the divider register beside that pin.
 [[timing.port]]
 name = "clk_phase"
+against = "pin"
 input_ns = [0.05, 0.300]
+
+[[timing.offset]]
+name = ["u_clock_root.u_divider.u_flop"]
+reason = "the divider is clocked from the root of the tree beside the clk pin, so that the divided registers come level with the rest of the block; clk_phase, its only port, is timed against clk at that pin"
 
 [[timing.port]]
 name = "scan_*"
@@ -52,6 +57,37 @@ name = "ibc_lane"
 lef = "build/ibc_lane/ibc_lane.lef"
 gds = "build/ibc_lane/final.gds"
 lib = { slow = "build/ibc_lane/ibc_lane_SS.lib", typical = "build/ibc_lane/ibc_lane_TT.lib", fast = "build/ibc_lane/ibc_lane_FF.lib" }
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp", "res_data[0]", "res_data[1]", "res_data[2]", "res_data[3]", "res_data[4]", "res_data[5]", "res_data[6]", "res_data[7]", "res_data[8]", "res_data[9]", "res_data[10]", "res_data[11]", "res_data[12]", "res_data[13]", "res_data[14]", "res_data[15]", "res_data[16]", "res_data[17]", "res_data[18]", "res_data[19]", "res_data[20]", "res_data[21]", "res_data[22]", "res_data[23]", "res_data[24]", "res_data[25]", "res_data[26]"]
+reason = "both AXI responses are always OKAY, and bits [26:0] of every result word are zero (Interface specification, result word)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "register addresses ignore their bits [1:0], and no writable register has a field in bits [15:14] or [31:30] (Interface specification, registers)"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_reset_root.u_core_synchronizer.u_first_stage", "u_reset_root.u_core_synchronizer.u_second_stage", "u_reset_root.u_result_synchronizer.u_first_stage", "u_reset_root.u_result_synchronizer.u_second_stage"]
+reason = "the core reset is asynchronous at the port and reaches only its two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["axi_rst_n"]
+to = ["u_reset_root.u_axi_synchronizer.u_first_stage", "u_reset_root.u_axi_synchronizer.u_second_stage"]
+reason = "the AXI reset is asynchronous at the port and reaches only its two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "the lanes' scan inputs are wired straight from the top's scan ports, which scan_en holds unused in functional mode"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

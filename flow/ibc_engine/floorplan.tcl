@@ -25,6 +25,13 @@ set needed [expr {([cell_area_after_scan] + [macro_area $macro_masters]) / $targ
 set channels [expr {$channel_x * 2 * $lane_height + $channel_y * (2 * $lane_width + $channel_x)}]
 set west_band [snap [expr {($needed - $channels) / $height}] $width_pitch]
 set width [expr {$west_band + 2 * $lane_width + $channel_x}]
+# The band grows by whole pitches until the last M5 strap pair stands at least
+# 1 um inside the east edge. Its rail vias otherwise leave no room for the
+# result pins on M4 there.
+while {fmod($width - $strap_offset, $strap_pitch) < $strap_pair_width + 1.0} {
+    set west_band [expr {$west_band + $width_pitch}]
+    set width [expr {$west_band + 2 * $lane_width + $channel_x}]
+}
 puts [format "engine outline %.3f x %.3f um, west band %.3f um, channels %.3f and %.3f um" \
     $width $height $west_band $channel_x $channel_y]
 
@@ -42,6 +49,25 @@ set places [list u_lane0 [list $west_band 0] u_lane1 [list $east 0] \
 foreach {name location} $places {
     place_macro -macro_name $name -location $location -orientation [dict get $lane_orientations $name]
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# keep-out over the lanes
+# Over the lanes the top routes on M6 between their supply straps, and on M7.
+# M1 to M5 stay closed to it, except for a strip along each pin edge.
+set tech [[ord::get_db] getTech]
+set pin_strip [expr {round(0.5 * $unit)}]
+foreach {name location} $places {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {$y0 == 0} {
+        set y1 [expr {$y1 - $pin_strip}]
+    } else {
+        set y0 [expr {$y0 + $pin_strip}]
+    }
+    foreach layer {M1 M2 M3 M4 M5} {
+        odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
+    }
 }
 
 # memories
@@ -64,12 +90,15 @@ foreach master $macro_masters {
             set x [expr {$x + double([[$inst getMaster] getWidth]) / $unit + $memory_gap}]
         }
     } else {
-        set stack_height [expr {[llength $column] * double([[[lindex $column 0] getMaster] getHeight]) / $unit}]
+        # The halves stand one halo apart: abutted, the lowest pin of the upper
+        # half left no legal wire beside the obstruction of the lower one.
+        set stack_height [expr {[llength $column] * double([[[lindex $column 0] getMaster] getHeight]) / $unit \
+            + ([llength $column] - 1) * $macro_halo}]
         set y [snap [expr {($height - $stack_height) / 2}] $row_height]
         foreach inst $column {
             place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
             $inst setPlacementStatus FIRM
-            set y [expr {$y + double([[$inst getMaster] getHeight]) / $unit}]
+            set y [expr {$y + double([[$inst getMaster] getHeight]) / $unit + $macro_halo}]
         }
     }
 }
@@ -100,8 +129,11 @@ set_io_pin_constraint -pin_names [port_names {clk_phase core_rst_n axi_rst_n tes
 foreach group {cur_data rec_data res_data axi_wdata axi_rdata scan_in scan_out} {
     set_io_pin_constraint -group -order -pin_names [port_names $group*]
 }
-place_pins -hor_layers "$pin_layer_horizontal M6" -ver_layers "$pin_layer_vertical M7" -corner_avoidance 1.0 \
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0 \
     -min_distance 2 -min_distance_in_tracks
+foreach edge {top bottom} {
+    pins_off_straps $edge $pin_layer_vertical clk $strap_offset $strap_pitch $strap_pair_width $strap_clearance 0.3
+}
 
 # scan flops
 source flow/scan_swap.tcl

@@ -15,6 +15,12 @@ set memory_gap 8.64
 set macro_halo 1.08
 set lane_orientations {u_lane0 R0 u_lane1 MY u_lane2 MX u_lane3 R180}
 
+# M5 straps of the grid, which the pins of the north and south edges keep clear of
+set strap_offset 0.3
+set strap_pitch 5.4
+set strap_pair_width 0.312
+set strap_clearance 0.1
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -33,4 +39,18 @@ set scan_exclude {u_reset_root.u_*_synchronizer.* u_clock_root.*}
 set scan_partitions {u_lane0 4 u_lane1 8 u_lane2 12 u_lane3 16}
 
 # placement
+set clock_root_cells {u_clock_root.u_divider.u_flop u_clock_root.u_clock_mux.u_mux
+    u_clock_root.u_clock_mux.u_select_inverter}
 set place_density 0.62
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 50
+set clock_divider_cells {u_clock_root.u_divider.u_flop}
+set clock_divider_pin CLK
+set clock_divider_clocks {core_clk axi_clk}
+set setup_margin 10
+set hold_margin 15
+set eco_hold_margin 5

@@ -50,8 +50,8 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
 # pins
 # Signal pins face the channel, and clk sits at the corner nearest the channel
 # crossing where the four lane clock pins meet.
-set clock_x [snap [expr {$width - 2.0}] 0.048]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$clock_x + 0.012}] $height] \
+set clock_x [expr {[snap [expr {$width - 2.0}] 0.048] + 0.012}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x $height] -pin_size {0.024 0.3} \
     -force_to_die_boundary
 set signal_pins {}
 foreach port [get_ports *] {
@@ -66,6 +66,10 @@ foreach group {cur_data win_data res_data} {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0 \
     -min_distance 2 -min_distance_in_tracks
+
+# Pins are 0.3 um deep, so that a via from the top lands inside them.
+pins_off_straps $channel_edge $pin_layer_vertical clk $strap_offset $strap_pitch $strap_pair_width \
+    $strap_clearance 0.3
 
 # scan flops
 source flow/scan_swap.tcl

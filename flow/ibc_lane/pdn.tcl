@@ -31,5 +31,11 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# M6 beyond the bank row
+set unit [[ord::get_db] getDbuPerMicron]
+set die [[ord::get_db_block] getDieArea]
+odb::dbObstruction_create [ord::get_db_block] [[[ord::get_db] getTech] findLayer M6] \
+    [$die xMin] [expr {round($top_layer_reach * $unit)}] [$die xMax] [$die yMax]
+
 run_hook pdn
 write_stage pdn
