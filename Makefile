@@ -200,7 +200,7 @@ signoff: gds-lane views-lane gds-engine
 
 own-checks:
 	@status=0; \
-	for check in check-256x128 floorplan-check utilization vt-share flat-timing; do \
+	for check in check-256x128 floorplan-check utilization vt-share flat-timing scan-shift-lane scan-shift-engine xprop; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -431,3 +431,9 @@ place-check-selftest: place-lane
 	@if $(call layout,flow/check_place.tcl,$(BUILD)/selftest/check_place_unconstrained.log,LEVEL=ibc_lane RESULTS_DIR=$(LANE_DIR) CONSTRAINTS_DIR=$(BUILD)/selftest/constraints) >/dev/null; then \
 		echo "selftest FAIL: unconstrained outputs passed"; exit 1; \
 	else echo "selftest PASS: the placement check refused unconstrained outputs"; fi
+
+# the flow's last netlist that CI reaches, the placed and stitched lane
+eqcheck-lane-placed: scan-netlist-lane
+	@$(STAGE) $(LANE_DIR)/equivalence_placed.stamp --inputs $(LANE_RTL) $(SIM_DIR)/ibc_lane/place.v tools/equivalence.sh tools/tools.mk -- \
+		"$(call equivalence,ibc_lane,$(SIM_DIR)/ibc_lane/place.v,$(LANE_DIR)/equivalence_placed,$(LANE_RTL),$(LANE_MACROS),$(LANE_DIR)/stages)"
+	@tail -3 $(LANE_DIR)/equivalence_placed.log
