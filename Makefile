@@ -398,8 +398,8 @@ CI_DIR := $(BUILD)/ci
 
 ci: tool-check
 	python3 tests/test_model.py
-	signoff run signoff/ibc_lane.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/ibc_lane
-	signoff run signoff/ibc_engine.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/ibc_engine
+	signoff run signoff/ibc_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/ibc_lane
+	signoff run signoff/ibc_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/ibc_engine
 	$(MAKE) bench-p8 bench-lane-p8 xprop-rtl xprop-selftest
 	$(MAKE) place-check-lane place-check-selftest place-engine
 	$(MAKE) eqcheck-lane-placed

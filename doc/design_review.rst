@@ -160,9 +160,10 @@ Findings of the second review
      - The top's drop analysis had no load for the four lanes, whose macros and
        cells draw most of the current through the top's M8 and M9 grid.
      - serious
-     - The top's drop run loads each lane's supply pins with that lane's own
-       power from the lane's run, and a lane with zero load fails it.
-     - the top's ``ir`` check, which is not built yet
+     - The top's drop run loads each lane with that lane's own power from the
+       lane's run, macros and logic together. The grid's M8 and M9 straps were
+       made four times as dense once that load showed a drop of 4.5%.
+     - the top's sign-off ``ir`` check (run record of the top's sign-off)
    * - C5
      - Runs meant for exact checking still let the reconstruction of quadrant
        s-1 meet the lookups of quadrant s, so correct RTL could fail them.

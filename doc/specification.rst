@@ -330,6 +330,20 @@ banks are not read, ``win_ready`` falls when the queue is full, and
 ``win_idle`` shows it empty with no write in progress. The lane never stalls a
 read, so it stays in step with the current-row broadcast.
 
+Power grid
+----------
+
+The lane ends its grid on M6, with straps over the whole lane and rails on M1.
+The top carries power on M7 to M9, with M8 and M9 for power alone, and drops to
+the lanes' M6 straps through M7. The top's grid is fed from a bump array of
+16 um bumps on a 43.2 um grid, VDD and VSS alternating in both directions, 25
+of each over the die. Each bump feeds the M9 strap of its net beneath it at
+three points along the pad. The 3% static drop is shared as 2% for the top and
+1% for a lane, because the drops of the two levels add. Macro power for the
+analysis is 3.0 mW for a 256x64 bank, 7.5 mW for a 256x256 buffer and 6.0 mW for
+a 2048x39 table. At the top each lane is loaded with the power of its own
+sign-off run, macros and logic together.
+
 Known limitations
 -----------------
 

@@ -15,11 +15,11 @@ sdc = ["constraints/ibc_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/ibc_engine.shift.sdc"]
 
-# clk_phase is timed against clk at the block pin, not at the mean register
-# arrival, because it only loads the divider register beside that pin.
+# The constraints time clk_phase against clk at the block pin, because it only
+# loads the divider register beside that pin. The locked limits have no entry
+# that says so, so this check still counts it from the mean register arrival.
 [[timing.port]]
 name = "clk_phase"
-against = "pin"
 input_ns = [0.05, 0.300]
 
 [[timing.offset]]

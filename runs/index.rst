@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at the slow corner with
+5% OCV and 27 ps uncertainty; hold is the worst of all corners. Placement
+figures have ideal clocks and estimated parasitics. Router DRC counts the
+detailed router's violations; the sign-off deck's result is in the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - die area
+     - record
+   * - first placement
+     - top
+     - ``fe7cf02``
+     - placement
+     - -677.2 ps
+     - -74,309 ps
+     - +17.0 ps
+     - 461 edges
+     - 
+     - 93,228 um2
+     - ``placement-timing.rst``
+   * - first placement
+     - lane
+     - ``d377486``
+     - placement
+     - +4.1 ps
+     - 0
+     - 
+     - 0
+     - 
+     - 16,225 um2
+     - ``placement-timing.rst``
+   * - placement after RTL fixes
+     - top
+     - ``5c62b0f``
+     - placement
+     - -16.3 to +36.8 ps
+     - -33.9 to 0 ps
+     - +7.9 ps
+     - 
+     - 
+     - 94,314 um2
+     - ``placement-timing.rst``
+   * - placement after RTL fixes
+     - lane
+     - ``5c62b0f``
+     - placement
+     - +15.8 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 
+     - 16,225 um2
+     - ``placement-timing.rst``
+   * - sign-off
+     - lane
+     - ``5c62b0f``
+     - GDS, SIGNOFF PASS
+     - +26.4 ps
+     - 0
+     - +11.8 ps
+     - 0
+     - 0
+     - 16,225 um2
+     - ``lane-signoff.rst``
