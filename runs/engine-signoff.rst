@@ -40,3 +40,52 @@ Results
 
 See the run table for the figures of the final whole run and
 ``signoff/pending`` for what stays open.
+
+The final whole run of the top:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   FAIL  routing      5 of 6 items passed
+         fail rules/Lef58EolKeepOut/M5: 2 in routing/violations.txt: inst:u_lane2
+         and net11366 at 113.904 110.483 um, inst:u_lane2 and net11366 at
+         113.928 110.483 um
+   OPEN  sdc          18 of 20 items passed
+         fail input_delay/func: clk_phase: [-0.3423, -0.09227] ns against the
+         mean clock arrival at SS (min at most 0.05, max at least 0.3)
+   SIGNOFF FAIL ibc_engine (not signed off): 27 passed; failed: routing; open: sdc
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lanes without load
+     - lanes loaded, grid at 21.6 um
+     - lanes loaded, grid at 5.4 um
+   * - static drop
+     - 1.84%
+     - 4.47%
+     - 1.71%
+   * - setup slack (func, SS)
+     - +41.9 ps
+     - +41.9 ps
+     - +22.4 ps
+   * - hold slack (worst corner)
+     - +12.3 ps
+     - +12.3 ps
+     - +12.7 ps
+   * - router violations
+     - 0
+     - 0
+     - 2
+
+The two markers on M5 appeared with the new routing and were found only by the
+sign-off run; the router's own final count was taken before the run and not
+read. They now stand in ``signoff/pending``. The ``clk_phase`` item stays open
+because the locked limits give the port no pin-timed entry. Not checked by
+this run: the fakeram macros' insides (typical views only, no layout), and
+devices in LVS, for which ASAP7 has no deck. The DRC deck ran on 194 of the
+die's 966 windows.

@@ -75,3 +75,25 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 16,225 um2
      - ``lane-signoff.rst``
+   * - sign-off, lanes loaded
+     - top
+     - ``5c62b0f``
+     - GDS, SIGNOFF FAIL (drop 4.5%)
+     - +41.9 ps
+     - 0
+     - +12.3 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - ``engine-signoff.rst``
+   * - sign-off, denser M8 and M9
+     - top
+     - ``5c62b0f``
+     - GDS, SIGNOFF FAIL (routing; sdc open)
+     - +22.4 ps
+     - 0
+     - +12.7 ps
+     - 0
+     - 2
+     - 94,314 um2
+     - ``engine-signoff.rst``
