@@ -22,7 +22,7 @@ ENGINE_MACROS := fakeram7_256x256 fakeram7_2048x39
 
 .PHONY: all platform synth-lane synth-engine floorplan-lane floorplan-engine pdn-lane pdn-engine views-lane \
 	place-lane place-engine cts-lane cts-engine route-lane route-engine eco-lane eco-engine finish-lane finish-engine \
-	gds-lane gds-engine signoff-lane signoff-engine eqcheck-lane signoff own-checks \
+	gds-lane gds-engine signoff-lane signoff-engine equivalence-lane signoff own-checks \
 	flat-timing flat-timing-selftest vt-share vt-share-selftest utilization utilization-selftest \
 	picture-lane picture-engine final-picture-lane final-picture-engine check-256x128 check-256x128-selftest \
 	floorplan-check floorplan-check-selftest early-lane early-engine clean
@@ -99,7 +99,7 @@ views-lane: finish-lane
 signoff-lane: gds-lane views-lane
 	signoff run signoff/ibc_lane.toml -j $(SIGNOFF_JOBS)
 
-eqcheck-lane: finish-lane
+equivalence-lane: finish-lane
 	@$(STAGE) $(LANE_DIR)/equivalence.stamp --inputs $(LANE_RTL) $(LANE_DIR)/final.v tools/equivalence.sh tools/tools.mk -- \
 		"$(call equivalence,ibc_lane,$(LANE_DIR)/final.v,$(LANE_DIR)/equivalence,$(LANE_RTL),$(LANE_MACROS),$(LANE_DIR)/stages)"
 
@@ -402,7 +402,7 @@ ci: tool-check
 	signoff run signoff/ibc_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/ibc_engine
 	$(MAKE) bench-p8 bench-lane-p8 xprop-rtl xprop-selftest
 	$(MAKE) place-check-lane place-check-selftest place-engine
-	$(MAKE) eqcheck-lane-placed
+	$(MAKE) equivalence-lane-placed
 	$(MAKE) check-256x128 check-256x128-selftest
 	$(MAKE) floorplan-check floorplan-check-selftest
 	$(MAKE) early-lane early-engine
@@ -433,7 +433,7 @@ place-check-selftest: place-lane
 	else echo "selftest PASS: the placement check refused unconstrained outputs"; fi
 
 # the flow's last netlist that CI reaches, the placed and stitched lane
-eqcheck-lane-placed: scan-netlist-lane
+equivalence-lane-placed: scan-netlist-lane
 	@$(STAGE) $(LANE_DIR)/equivalence_placed.stamp --inputs $(LANE_RTL) $(SIM_DIR)/ibc_lane/place.v tools/equivalence.sh tools/tools.mk -- \
 		"$(call equivalence,ibc_lane,$(SIM_DIR)/ibc_lane/place.v,$(LANE_DIR)/equivalence_placed,$(LANE_RTL),$(LANE_MACROS),$(LANE_DIR)/stages)"
 	@tail -3 $(LANE_DIR)/equivalence_placed.log
