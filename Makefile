@@ -25,7 +25,7 @@ ENGINE_MACROS := fakeram7_256x256 fakeram7_2048x39
 	gds-lane gds-engine signoff-lane signoff-engine equivalence-lane signoff own-checks \
 	flat-timing flat-timing-selftest vt-share vt-share-selftest utilization utilization-selftest \
 	picture-lane picture-engine final-picture-lane final-picture-engine check-256x128 check-256x128-selftest \
-	floorplan-check floorplan-check-selftest early-lane early-engine clean
+	floorplan-check floorplan-check-selftest route-report route-report-selftest early-lane early-engine clean
 
 all: place-lane place-engine
 
@@ -200,7 +200,7 @@ signoff: gds-lane views-lane gds-engine
 
 own-checks:
 	@status=0; \
-	for check in check-256x128 floorplan-check utilization vt-share flat-timing scan-shift-lane scan-shift-engine xprop; do \
+	for check in check-256x128 floorplan-check utilization vt-share flat-timing scan-shift-lane scan-shift-engine xprop route-report; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -405,6 +405,7 @@ ci: tool-check
 	$(MAKE) equivalence-lane-placed
 	$(MAKE) check-256x128 check-256x128-selftest
 	$(MAKE) floorplan-check floorplan-check-selftest
+	$(MAKE) route-report-selftest
 	$(MAKE) early-lane early-engine
 
 # The placed lane must have every endpoint constrained, every constraint
