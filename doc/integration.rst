@@ -146,3 +146,11 @@ scan chains: chains 0 to 3 of the top on ``scan_in[3:0]`` and
 ``scan_out[3:0]``, and chains 0 to 3 of lane i on bits 4 + 4i to 7 + 4i. Every
 scan flop of ASAP7 has an inverting output, so a chain inverts a bit once for
 each flop it passes.
+
+The lanes write no window bank while ``test_mode`` and ``scan_en`` are both
+high, so their windows survive a shift. The top's hash tables and current-LCU
+buffers are not held: in ``shift`` their enables come from scan flops, and
+shifting writes them with whatever the chains carry. After any scan operation
+the chip must pulse ``core_rst_n``. Its clear sweep empties both hash tables,
+and the current-LCU buffers count as empty after the reset and are filled
+again by the next LCU.
