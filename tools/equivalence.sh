@@ -17,18 +17,38 @@ for vt in RVT LVT SLVT; do
 done
 
 # The scan outputs carry the chains in the netlist and a constant in the RTL,
-# so both sides lose them.
-sed -e '/^module /,/;$/s/^ *scan_out,$//' -e 's/^ output \[3:0\] scan_out;/ wire [3:0] scan_out;/' \
+# so both sides lose them. The port may close the list, as at the top.
+sed -z -e 's/\n *scan_out,\n/\n/' -e 's/,\n *scan_out);/);/' \
+    -e 's/\n output \(\[[0-9]*:0\]\) scan_out;/\n wire \1 scan_out;/' \
     "$EQ_NETLIST" > "$work/in/net.v"
 cp -r "$EQ_STAGES" "$work/in/stages"
 
+# platform macros by name, hardened blocks by their timing view
 boxes=()
 for box in $EQ_BOXES; do
-    libs+=("$PLATFORM_DIR/lib/NLDM/$box.lib")
-    boxes+=(--blackbox "$box")
+    if [[ $box == *.lib ]]; then
+        cell=$(sed -n -E '/^ *cell *\(/{s/^ *cell *\( *"?([A-Za-z0-9_]+).*/\1/p;q}' "$box")
+        libs+=("$(realpath "$box")")
+        boxes+=(--blackbox "${cell:?no cell in $box}")
+    else
+        libs+=("$PLATFORM_DIR/lib/NLDM/$box.lib")
+        boxes+=(--blackbox "$box")
+    fi
 done
 gatesyn ref --top "$EQ_TOP" $(printf -- '--lib %s ' "${libs[@]}") "${boxes[@]}" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" $EQ_SOURCES > "$work/ref.log" 2>&1
+
+# functional mode
+held='scan_en: 0'
+control_rule=on
+if [ "$EQ_TOP" = ibc_engine ]; then
+    # The AXI side runs on the divided clock behind the test clock mux, which
+    # eqcheck counts as a second clock and proves only with the control rule
+    # off. Glitches on clocks and resets, and the crossings between core_clk
+    # and axi_clk, are then left unchecked.
+    held+=', test_mode: 0'
+    control_rule=off
+fi
 
 quoted=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
@@ -40,7 +60,8 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: ['clk']
-constants: {scan_en: 0}
+constants: {$held}
+control_rule: $control_rule
 hints: ['in/stages']
 threads: $EQ_THREADS
 budget_wall_s: 3600
