@@ -22,7 +22,7 @@ ENGINE_MACROS := fakeram7_256x256 fakeram7_2048x39
 
 .PHONY: all platform synth-lane synth-engine floorplan-lane floorplan-engine pdn-lane pdn-engine views-lane \
 	place-lane place-engine cts-lane cts-engine route-lane route-engine eco-lane eco-engine finish-lane finish-engine \
-	gds-lane gds-engine signoff-lane signoff-engine equivalence-lane signoff own-checks \
+	gds-lane gds-engine signoff-lane signoff-engine equivalence-lane equivalence-engine signoff own-checks \
 	flat-timing flat-timing-selftest vt-share vt-share-selftest utilization utilization-selftest \
 	picture-lane picture-engine final-picture-lane final-picture-engine check-256x128 check-256x128-selftest \
 	floorplan-check floorplan-check-selftest route-report route-report-selftest early-lane early-engine clean
@@ -102,6 +102,12 @@ signoff-lane: gds-lane views-lane
 equivalence-lane: finish-lane
 	@$(STAGE) $(LANE_DIR)/equivalence.stamp --inputs $(LANE_RTL) $(LANE_DIR)/final.v tools/equivalence.sh tools/tools.mk -- \
 		"$(call equivalence,ibc_lane,$(LANE_DIR)/final.v,$(LANE_DIR)/equivalence,$(LANE_RTL),$(LANE_MACROS),$(LANE_DIR)/stages)"
+
+# the lanes and the macros are boxes, compared at their pins
+equivalence-engine: finish-engine
+	@$(STAGE) $(ENGINE_DIR)/equivalence.stamp --inputs $(ENGINE_RTL) $(ENGINE_DIR)/final.v $(LANE_DIR)/ibc_lane_SS.lib \
+		$(PLATFORM_STAMP) tools/equivalence.sh tools/tools.mk -- \
+		"$(call equivalence,ibc_engine,$(ENGINE_DIR)/final.v,$(ENGINE_DIR)/equivalence,$(ENGINE_RTL),$(ENGINE_MACROS) $(LANE_DIR)/ibc_lane_SS.lib,$(ENGINE_DIR)/stages)"
 
 floorplan-engine: synth-engine
 	$(call layout_stage,ibc_engine,floorplan,flow/ibc_engine/floorplan.tcl,flow/scan_swap.tcl $(ENGINE_DIR)/synth.v $(LANE_DIR)/ibc_lane.lef $(LANE_DIR)/ibc_lane_SS.lib,$(ENGINE_DIR))
@@ -200,7 +206,7 @@ signoff: gds-lane views-lane gds-engine
 
 own-checks:
 	@status=0; \
-	for check in check-256x128 floorplan-check utilization vt-share flat-timing scan-shift-lane scan-shift-engine xprop route-report; do \
+	for check in check-256x128 floorplan-check utilization vt-share flat-timing scan-shift-lane scan-shift-engine xprop route-report equivalence-lane equivalence-engine; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
