@@ -22,7 +22,7 @@ ENGINE_MACROS := fakeram7_256x256 fakeram7_2048x39
 
 .PHONY: all platform synth-lane synth-engine floorplan-lane floorplan-engine pdn-lane pdn-engine views-lane \
 	place-lane place-engine cts-lane cts-engine route-lane route-engine eco-lane eco-engine finish-lane finish-engine \
-	gds-lane gds-engine signoff-lane signoff-engine equivalence-lane equivalence-engine signoff own-checks \
+	gds-lane gds-engine signoff-lane signoff-engine equivalence-lane equivalence-engine equivalence-selftest signoff own-checks \
 	flat-timing flat-timing-selftest vt-share vt-share-selftest utilization utilization-selftest \
 	picture-lane picture-engine final-picture-lane final-picture-engine check-256x128 check-256x128-selftest \
 	floorplan-check floorplan-check-selftest route-report route-report-selftest early-lane early-engine clean
@@ -108,6 +108,16 @@ equivalence-engine: finish-engine
 	@$(STAGE) $(ENGINE_DIR)/equivalence.stamp --inputs $(ENGINE_RTL) $(ENGINE_DIR)/final.v $(LANE_DIR)/ibc_lane_SS.lib \
 		$(PLATFORM_STAMP) tools/equivalence.sh tools/tools.mk -- \
 		"$(call equivalence,ibc_engine,$(ENGINE_DIR)/final.v,$(ENGINE_DIR)/equivalence,$(ENGINE_RTL),$(ENGINE_MACROS) $(LANE_DIR)/ibc_lane_SS.lib,$(ENGINE_DIR)/stages)"
+
+# a copy of the routed top with every AND2x2 turned into an OR2x2 must fail
+equivalence-selftest: finish-engine
+	@rm -rf $(BUILD)/selftest/equivalence && mkdir -p $(BUILD)/selftest/equivalence
+	@sed 's/AND2x2_ASAP7_75t_R/OR2x2_ASAP7_75t_R/g' $(ENGINE_DIR)/final.v > $(BUILD)/selftest/equivalence/final.v
+	@! cmp -s $(ENGINE_DIR)/final.v $(BUILD)/selftest/equivalence/final.v
+	@if $(call equivalence,ibc_engine,$(BUILD)/selftest/equivalence/final.v,$(BUILD)/selftest/equivalence/work,$(ENGINE_RTL),$(ENGINE_MACROS) $(LANE_DIR)/ibc_lane_SS.lib,$(ENGINE_DIR)/stages) >/dev/null; then \
+		echo "equivalence-selftest FAIL: a damaged netlist was proved equal"; exit 1; \
+	fi
+	@echo "equivalence-selftest: the damaged netlist was refused"
 
 floorplan-engine: synth-engine
 	$(call layout_stage,ibc_engine,floorplan,flow/ibc_engine/floorplan.tcl,flow/scan_swap.tcl $(ENGINE_DIR)/synth.v $(LANE_DIR)/ibc_lane.lef $(LANE_DIR)/ibc_lane_SS.lib,$(ENGINE_DIR))
@@ -411,7 +421,7 @@ ci: tool-check
 	$(MAKE) equivalence-lane-placed
 	$(MAKE) check-256x128 check-256x128-selftest
 	$(MAKE) floorplan-check floorplan-check-selftest
-	$(MAKE) route-report-selftest
+	$(MAKE) route-report-selftest equivalence-selftest
 	$(MAKE) early-lane early-engine
 
 # The placed lane must have every endpoint constrained, every constraint
