@@ -421,7 +421,7 @@ ci: tool-check
 	$(MAKE) equivalence-lane-placed
 	$(MAKE) check-256x128 check-256x128-selftest
 	$(MAKE) floorplan-check floorplan-check-selftest
-	$(MAKE) route-report-selftest equivalence-selftest
+	$(MAKE) equivalence-engine equivalence-selftest route-report route-report-selftest
 	$(MAKE) early-lane early-engine
 
 # The placed lane must have every endpoint constrained, every constraint
