@@ -108,6 +108,7 @@ equivalence-engine: finish-engine
 	@$(STAGE) $(ENGINE_DIR)/equivalence.stamp --inputs $(ENGINE_RTL) $(ENGINE_DIR)/final.v $(LANE_DIR)/ibc_lane_SS.lib \
 		$(PLATFORM_STAMP) tools/equivalence.sh tools/tools.mk -- \
 		"$(call equivalence,ibc_engine,$(ENGINE_DIR)/final.v,$(ENGINE_DIR)/equivalence,$(ENGINE_RTL),$(ENGINE_MACROS) $(LANE_DIR)/ibc_lane_SS.lib,$(ENGINE_DIR)/stages)"
+	@tail -3 $(ENGINE_DIR)/equivalence.log
 
 # a copy of the routed top with every AND2x2 turned into an OR2x2 must fail
 equivalence-selftest: finish-engine
