@@ -75,6 +75,17 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 16,225 um2
      - ``lane-signoff.rst``
+   * - sign-off, exact queue reference in the bench
+     - lane
+     - ``5c62b0f``
+     - GDS, SIGNOFF PASS
+     - +26.4 ps
+     - 0
+     - +11.8 ps
+     - 0
+     - 0
+     - 16,225 um2
+     - ``lane-signoff.rst``
    * - sign-off, lanes loaded
      - top
      - ``5c62b0f``
@@ -94,6 +105,17 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - +12.7 ps
      - 0
-     - 2
+     - 0 (2 sign-off markers)
+     - 94,314 um2
+     - ``engine-signoff.rst``
+   * - sign-off, open items listed
+     - top
+     - ``5c62b0f``
+     - GDS, SIGNOFF OPEN (routing 'tool:', sdc)
+     - +22.4 ps
+     - 0
+     - +12.7 ps
+     - 0
+     - 0 (2 sign-off markers)
      - 94,314 um2
      - ``engine-signoff.rst``
