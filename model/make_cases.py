@@ -356,6 +356,12 @@ def engine_enables(rng):
     return builder, {"lambda": 40, "rounds": 8, "control": 0x9, "flags": 1}
 
 
+def engine_rounds_zero(rng):
+    builder = PictureBuilder(rng, 256, 128, 2, screen_background(rng))
+    mixed_picture(builder)
+    return builder, {"lambda": 24, "rounds": 0, "control": 0xF, "flags": 1}
+
+
 def write_engine_case(name, seed, build):
     start = time.time()
     rng = np.random.default_rng(seed)
@@ -399,6 +405,7 @@ ENGINE_CASES = [
     ("flat", 204, engine_flat),
     ("workload", 205, engine_workload),
     ("enables", 206, engine_enables),
+    ("rounds_zero", 207, engine_rounds_zero),
 ]
 
 
