@@ -119,3 +119,14 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0 (2 sign-off markers)
      - 94,314 um2
      - ``engine-signoff.rst``
+   * - ``make signoff`` from a clean clone
+     - both
+     - ``5c62b0f``
+     - GDS, lane SIGNOFF PASS, top SIGNOFF OPEN
+     - +22.4 ps
+     - 0
+     - +12.7 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - README, ``runs/signoff.csv`` (record check passed)
