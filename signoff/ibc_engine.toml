@@ -15,13 +15,6 @@ sdc = ["constraints/ibc_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/ibc_engine.shift.sdc"]
 
-# The constraints time clk_phase against clk at the block pin, because it only
-# loads the divider register beside that pin. The locked limits have no entry
-# that says so, so this check still counts it from the mean register arrival.
-[[timing.port]]
-name = "clk_phase"
-input_ns = [0.05, 0.300]
-
 [[timing.offset]]
 name = ["u_clock_root.u_divider.u_flop"]
 reason = "the divider is clocked from the root of the tree beside the clk pin, so that the divided registers come level with the rest of the block; clk_phase, its only port, is timed against clk at that pin"
