@@ -330,20 +330,6 @@ banks are not read, ``win_ready`` falls when the queue is full, and
 ``win_idle`` shows it empty with no write in progress. The lane never stalls a
 read, so it stays in step with the current-row broadcast.
 
-Power grid
-----------
-
-The lane ends its grid on M6, with straps over the whole lane and rails on M1.
-The top carries power on M7 to M9, with M8 and M9 for power alone, and drops to
-the lanes' M6 straps through M7. The top's grid is fed from a bump array of
-16 um bumps on a 43.2 um grid, VDD and VSS alternating in both directions, 25
-of each over the die. Each bump feeds the M9 strap of its net beneath it at
-three points along the pad. The 3% static drop is shared as 2% for the top and
-1% for a lane, because the drops of the two levels add. Macro power for the
-analysis is 3.0 mW for a 256x64 bank, 7.5 mW for a 256x256 buffer and 6.0 mW for
-a 2048x39 table. At the top each lane is loaded with the power of its own
-sign-off run, macros and logic together.
-
 Known limitations
 -----------------
 
@@ -389,28 +375,209 @@ added or removed to move either figure.
 Floorplan
 ---------
 
-Each level starts at 54% utilization, counting cells at the size of their scan
-flops, plus the macros.
+Both levels are sized from their synthesized netlists at a starting
+utilization of 54%, with the macros counted and every flop counted at the size
+of its scan twin, because the flops are swapped to scan flops once the outline
+is fixed. The die area may not exceed 16,400 um2 for the lane and 95,300 um2
+for the top. Widths snap to 0.432 um, the least common multiple of the
+0.054 um site and the 0.048 um M5 pitch, and heights to 2.16 um, a row pair and
+the M4 pitch, so that a mirrored lane keeps the rows and tracks of the top.
 
-The lane's width follows from its bank row: four face-to-face pairs of 16.72 um
-banks with a 6.48 um register gap between the faces and 1.08 um between pairs,
-rounded up to 0.432 um, the least common multiple of the 0.054 um site and the
-0.048 um M5 pitch. Its height then gives the utilization, in steps of 2.16 um (a
-row pair and the M4 pitch). The lane is 163.296 x 99.36 um. The banks form one
-row along the lane's outer edge, mirrored MY then R0 so that both pin edges of
-a pair face the gap. The lane's signal pins are on its channel edge, and ``clk``
-is 2 um from the corner at the channel crossing. The lane routes on M2 to M6
-and ends its grid on M6.
+The derived figures below follow from the floorplan scripts and the cell areas.
+Each final figure names its run:
 
-The top is 450.144 x 209.52 um, about 2.15:1. The west band is 111.888 um wide
-and holds the two hash tables and the two stacked buffer macros in three
-columns, facing west, with the input registers by the west pins and the
-register file at the north end by the AXI pins. The lanes sit 2 x 2 east of the
-band: ``u_lane0`` southwest in R0, ``u_lane1`` southeast in MY, ``u_lane2``
-northwest in MX and ``u_lane3`` northeast in R180. The north-south channel is
-11.64 um and the east-west channel 10.80 um. The mirrored lanes are moved 24 nm
-west so that their channel pins stay on the top's M5 tracks. The top routes
-signals on M1 to M7 and carries power alone on M8 and M9.
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it is
+   * - lane sign-off
+     - whole sign-off run of ``ibc_lane`` (``runs/lane-signoff.rst``)
+   * - top sign-off
+     - whole sign-off run of ``ibc_engine`` (``runs/engine-signoff.rst``)
+   * - floorplan stage, clock tree stage
+     - the stages of ``make gds-lane`` and ``make gds-engine`` that made the
+       signed-off layouts
+   * - ``make utilization``
+     - the project's check of both floorplans
+   * - flat timing
+     - ``make flat-timing``, both levels timed as one netlist with their
+       parasitics at the slow corner
+
+Lane
+~~~~
+
+The bank row fixes the lane's width. Every fakeram pin is on its west edge, so
+each pair of banks is mirrored MY then R0 to put both pin edges on a 6.48 um
+gap, where the bank registers sit. Pairs stand 1.08 um apart. The height then
+gives the utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - derived
+     - final
+     - source
+   * - bank row
+     - 4 x (2 x 16.72 + 6.48) + 3 x 1.08 = 162.92 um
+     -
+     -
+   * - width
+     - 162.92 um rounded up to 378 x 0.432 = 163.296 um
+     - 163.296 um
+     - lane sign-off
+   * - cells and banks at scan size
+     - 2,984 + 5,618 = 8,602 um2
+     - 8,602 um2
+     - ``make utilization``
+   * - area at 54%
+     - 8,602 / 0.54 = 15,930 um2
+     -
+     -
+   * - height
+     - 15,930 / 163.296 = 97.55 um, rounded up to 46 x 2.16 = 99.36 um
+     - 99.36 um
+     - lane sign-off
+   * - die area
+     - 16,225 um2 (limit 16,400)
+     - 16,225.1 um2
+     - lane sign-off
+   * - utilization
+     - 8,602 / 16,225 = 53.0%
+     - 53.0% at the floorplan, 55.9% at sign-off
+     - ``make utilization``, lane sign-off
+
+The banks (16.72 x 42.0 um) form one row along the lane's outer edge, and the
+logic fills the 57 um between the row and the channel edge. Every signal pin
+is on the channel edge, and ``clk`` is 2.0 um from the corner that lies at the
+channel crossing in the top (floorplan stage). The lane routes signals on M2
+to M6. Its own signals use M6 only over the bank row and 6 um beyond it, up to
+48 um from the outer edge, and the rest of M6 holds the supply straps alone
+and is left to the top.
+
+Top
+~~~
+
+The top's height is two lanes and the east-west channel. Each channel is the
+widest whole number of pitches within 12 um, and the west band takes whatever
+area the top's own cells and memories still need at 54% once the channels are
+counted as the top's area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - derived
+     - final
+     - source
+   * - channels
+     - 27 x 0.432 = 11.664 um north-south, 5 x 2.16 = 10.80 um east-west
+     - 11.640 um and 10.80 um as placed
+     - ``make utilization``
+   * - height
+     - 2 x 99.36 + 10.80 = 209.52 um
+     - 209.52 um
+     - top sign-off
+   * - own cells and memories at scan size
+     - 3,347 + 12,360 = 15,707 um2
+     - 15,707 um2
+     - ``make utilization``
+   * - own area at 54%
+     - 15,707 / 0.54 = 29,088 um2
+     -
+     -
+   * - channel area
+     - 11.664 x 2 x 99.36 + 10.80 x (2 x 163.296 + 11.664) = 5,971 um2
+     -
+     -
+   * - west band
+     - (29,088 - 5,971) / 209.52 = 110.33 um, rounded up to 110.592 um,
+       grown to 111.888 um
+     - 111.888 um
+     - floorplan stage
+   * - width
+     - 111.888 + 2 x 163.296 + 11.664 = 450.144 um, 2.15:1
+     - 450.144 um
+     - top sign-off
+   * - die area
+     - 94,314 um2 (limit 95,300)
+     - 94,314.2 um2
+     - top sign-off
+   * - own area and utilization
+     - 94,314 - 4 x 16,225 = 29,414 um2, 53.4%
+     - 53.4%
+     - ``make utilization``
+
+The band grows by whole pitches until the last M5 strap pair stands at least
+1 um inside the east edge, because the rail vias of a pair at the edge leave
+no room for the result pins on M4. That takes three pitches. The mirrored
+lanes then move 24 nm west so that their pins stay on the top's M5 tracks,
+which narrows the north-south channel to 11.640 um.
+
+The memories are placed from the data flow. Current pixels and reconstruction
+enter on the west edge and are registered beside their pins. The
+reconstruction is hashed and inserted into both hash tables, and the current
+block's lookups read them, so the tables take the two westernmost columns, next
+to the input registers. The current-LCU buffer is loaded from the west and read
+for the broadcast to the four lanes, so its two halves stand stacked in the
+third column, on the lanes' side of the band. Every memory faces west, with a
+pin gap for its registers on that side (12.96 um before the first column and
+8.64 um between columns). The buffer halves stand one halo (1.08 um) apart,
+because abutted halves left the lowest pin of the upper half no legal wire
+beside the obstruction of the lower one. The register file sits at the north
+end of the band by the AXI pins, and the clock and reset root at the southwest
+corner by the clock pin.
+
+The lanes sit 2 x 2 east of the band. Their orientations put each bank row on
+the die's north or south edge and every lane's pins on the east-west channel,
+and bring the four lane clock pins together at the channel crossing. Results
+leave by the east mouth of that channel, where the merge stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - size
+     - lower left corner
+     - orientation
+   * - ``u_hash.u_block_table``
+     - 20.33 x 166.6 um
+     - (12.960, 21.600) um
+     - R0
+   * - ``u_hash.u_string_table``
+     - 20.33 x 166.6 um
+     - (41.930, 21.600) um
+     - R0
+   * - ``u_cur_buffer``, macro 0
+     - 33.25 x 84.0 um
+     - (70.900, 20.256) um
+     - R0
+   * - ``u_cur_buffer``, macro 1
+     - 33.25 x 84.0 um
+     - (70.900, 105.360) um
+     - R0
+   * - ``u_lane0``
+     - 163.296 x 99.36 um
+     - (111.888, 0) um
+     - R0
+   * - ``u_lane1``
+     - 163.296 x 99.36 um
+     - (286.824, 0) um
+     - MY
+   * - ``u_lane2``
+     - 163.296 x 99.36 um
+     - (111.888, 110.160) um
+     - MX
+   * - ``u_lane3``
+     - 163.296 x 99.36 um
+     - (286.824, 110.160) um
+     - R180
+
+The places are those of the floorplan stage. Over the lanes the top routes on
+M6 between the lanes' straps and on M7. M1 to M5 are closed to it there,
+except for a 0.5 um strip along each lane's pin edge. The top routes signals
+on M2 to M7 and carries power alone on M8 and M9.
 
 .. list-table::
    :header-rows: 1
@@ -426,10 +593,180 @@ signals on M1 to M7 and carries power alone on M8 and M9.
      - 2 x ``fakeram7_2048x39``, 2 x ``fakeram7_256x256``, 4 lanes
    * - signal layers
      - M2 to M6
-     - M1 to M7
+     - M2 to M7
+   * - clock layers
+     - M4 to M6
+     - M4 to M7
    * - supply layers
-     - to M6
-     - M7 to M9, M8 and M9 power only
+     - M1, M2, M5 and M6
+     - M1, M2 and M5 to M9, M8 and M9 power only
    * - scan chains
      - 4
      - 4, plus 16 through the lanes
+
+Clock tree
+----------
+
+The chip's clock spine arrives at the southwest corner, so ``clk`` enters on
+the south edge 5.0 um from that corner, on M5 (at (5.00, 0.04) um in the
+floorplan stage). The divider register and the clock mux are fixed in the
+two rows beside the pin. Both levels build their trees with the same settings:
+a 25 ps skew target, a 50 ps slew target at the registers, a BUFx16f root,
+BUFx4 to BUFx16f buffers and trunks priced on M5. The banks and memories are
+sinks of the tree like the flops beside them, so they are clocked within the
+tree's skew of their registers.
+
+Limits are counted from the top's ``clk`` pin at every flop and macro of both
+levels: insertion at most 595 ps for ``core_clk`` and 714 ps for ``axi_clk``,
+and skew at most 100 ps within each domain. The lane is built first and alone,
+so its share is set by its own tree. Its timing view carries that delay as the
+clock tree path of its ``clk`` pin, and the top's tree builder takes each lane
+pin as a sink with that delay behind it and balances it against the top's own
+sinks. The top's share is the rest: the trunk to the lane pins and the tree of
+its own flops and memories. Skew is shared by target. Each level builds to
+25 ps, so the two add to at most 50 ps, and half of the limit is left
+unassigned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - limit
+     - lane share
+     - top share
+     - measured on the whole block
+   * - ``core_clk`` insertion
+     - 595 ps
+     - its own tree, 214.5 ps mean at the slow corner (lane sign-off)
+     - 595 - 214.5 = 380 ps to the lane pins, reached at 214.4 ps (clock
+       tree stage)
+     - 434.8 ps at the latest flop or macro (flat timing)
+   * - ``axi_clk`` insertion
+     - 714 ps
+     - none, the lanes have no AXI clock
+     - all
+     - 365.9 ps (flat timing)
+   * - ``core_clk`` skew
+     - 100 ps
+     - 25 ps target, 15.2 ps (lane sign-off)
+     - 25 ps target
+     - 26.8 ps (flat timing)
+   * - ``axi_clk`` skew
+     - 100 ps
+     - none
+     - all
+     - 1.8 ps (flat timing)
+
+In the lane the pin stands on the channel edge, 2.0 um from the corner, and the
+tree reaches its 4,997 flops and eight banks in up to six levels (clock tree
+stage). At the top the trunk runs from the root buffer at the pin north-east
+through the band and east along the east-west channel to one leaf buffer at the
+channel crossing, which drives all four lane pins. In the routed top of the
+top sign-off its buffers stand at (4.4, 0), (63.5, 42.4), (105.4, 78.3) and
+(201.0, 100.7) um, and the leaf at (280.5, 102.3) um. The top's port registers
+see the clock at a mean of 392.3 ps for ``core_clk`` and 341.9 ps for
+``axi_clk`` at the slow corner (top sign-off), and the port budgets count from
+that mean.
+
+The tree builder clocks the divider as one more register, at the full
+insertion (454.0 ps), and the AXI tree would then add its own delay behind it.
+The flow therefore moves the divider's clock pin up to the tree net whose
+arrival puts the AXI registers level with the rest of the block. In the clock
+tree stage this was the root net, at 36.5 ps against a target of 102.1 ps.
+``clk_phase`` loads only the divider, so it is timed against ``clk`` at the pin
+with a window of 50 to 300 ps. Its path is part of the sign-off slack check,
+which passes, but no run reports the slack of that path alone.
+
+Power grid
+----------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. The lane ends its
+grid on M6, so that M7 stays free for the top's signals and straps over the
+lanes. The top carries power alone on M8 and M9 and drops to the lanes' M6
+straps through M7. The banks and memories bring their supplies out on M4 and
+are obstructed up to M4 only, so the M5 straps cross them and drop onto their
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width, spacing
+     - pitch
+     - offset
+     - levels
+   * - M1, M2
+     - 0.018 um rails on the rows
+     - 0.54 um
+     - 0
+     - both
+   * - M5
+     - 0.12 um, 0.072 um
+     - 5.4 um
+     - 0.3 um
+     - both
+   * - M6
+     - 0.288 um, 0.096 um
+     - 5.4 um
+     - 0.513 um
+     - both, the lane's supply pins
+   * - M7
+     - 0.544 um, 0.128 um
+     - 10.8 um
+     - 1.0 um
+     - top, over the lanes too
+   * - M8, M9
+     - 1.6 um, 1.0 um
+     - 5.4 um
+     - 2.0 um
+     - top, power only, M9 the block's supply pins
+
+The top's grid is fed from a bump array of 16 um bumps on a 43.2 um grid, VDD
+and VSS alternating in both directions, 25 of each over the die. Each bump
+feeds the M9 strap of its net beneath it at three points along the pad. The
+positions stand in the top's sign-off configuration.
+
+The static drop limit is 3% per rail. The drops of the two levels add, because
+a lane cell's current flows from the bumps through the top's grid to the lane's
+M6 pins and then through the lane's own grid. The limit is therefore shared as
+1% for the lane, from its M6 pins to its rails, and 2% for the top, from the
+bumps to the lane pins and to its own rails. The top takes the larger share
+because its grid carries the current of the whole block, 276.6 mW, of which
+the four lanes draw 4 x 56.93 = 227.7 mW (top and lane sign-off). Each level's
+analysis takes its own supply pins as ideal sources, and the top loads each
+lane with the power of the lane's own sign-off run. Macro power for the
+analysis is 3.0 mW for a 256x64 bank, 7.5 mW for a 256x256 buffer and 6.0 mW
+for a 2048x39 table, so the drops are estimates.
+
+The M8 and M9 straps first stood at a pitch of 21.6 um. With the lanes loaded
+the top's drop read 4.47%, so both layers were made four times as dense at the
+same width and offset, and the bump feed points stayed on their nets (top
+sign-off record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - worst point
+     - source
+   * - lane
+     - 1%
+     - 0.56% (3.9 mV)
+     - 0.53% (3.7 mV)
+     - a clock buffer at (19.0, 15.4) um
+     - lane sign-off
+   * - top
+     - 2%
+     - 1.65% (11.6 mV)
+     - 1.71% (12.0 mV)
+     - over ``u_lane1`` at (368.5, 68.7) and (368.6, 65.2) um
+     - top sign-off
+   * - both
+     - 3%
+     - 2.21%
+     - 2.24%
+     -
+     - sum of the two, because no run analyses both levels together
