@@ -638,8 +638,8 @@ unassigned.
    * - ``core_clk`` insertion
      - 595 ps
      - its own tree, 214.5 ps mean at the slow corner (lane sign-off)
-     - 595 - 214.5 = 380 ps to the lane pins, reached at 214.4 ps (clock
-       tree stage)
+     - 595 - 214.5 = 380.5 ps to the lane pins, which the tree reached at
+       214.4 ps (clock tree stage)
      - 434.8 ps at the latest flop or macro (flat timing)
    * - ``axi_clk`` insertion
      - 714 ps
@@ -657,9 +657,8 @@ unassigned.
      - all
      - 1.8 ps (flat timing)
 
-In the lane the pin stands on the channel edge, 2.0 um from the corner, and the
-tree reaches its 4,997 flops and eight banks in up to six levels (clock tree
-stage). At the top the trunk runs from the root buffer at the pin north-east
+In the lane the tree reaches the 4,997 flops and eight banks from the corner
+pin in up to six levels (clock tree stage). At the top the trunk runs from the root buffer at the pin north-east
 through the band and east along the east-west channel to one leaf buffer at the
 channel crossing, which drives all four lane pins. In the routed top of the
 top sign-off its buffers stand at (4.4, 0), (63.5, 42.4), (105.4, 78.3) and
@@ -673,9 +672,10 @@ insertion (454.0 ps), and the AXI tree would then add its own delay behind it.
 The flow therefore moves the divider's clock pin up to the tree net whose
 arrival puts the AXI registers level with the rest of the block. In the clock
 tree stage this was the root net, at 36.5 ps against a target of 102.1 ps.
-``clk_phase`` loads only the divider, so it is timed against ``clk`` at the pin
-with a window of 50 to 300 ps. Its path is part of the sign-off slack check,
-which passes, but no run reports the slack of that path alone.
+``clk_phase`` loads only the divider, so its window is given against ``clk`` at
+the pin (integration notes, section Clock and phase). Its path is part of the
+sign-off slack check, which passes, but no run reports the slack of that path
+alone.
 
 Power grid
 ----------
