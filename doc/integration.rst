@@ -98,7 +98,8 @@ chip's.
      - high in the core cycle before each rising edge of the chip's AXI clock,
        settled 50 to 300 ps after the rising edge of ``clk`` at the pin that
        precedes the capturing edge
-     - ``constraints/ibc_engine.func.sdc``, ``constraints/ibc_engine.shift.sdc``
+     - ``constraints/ibc_engine.func.sdc``, ``constraints/ibc_engine.shift.sdc``,
+       ``signoff/ibc_engine.limits.toml``
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +133,9 @@ The AXI ports are timed against the block's ``axi_clk``, which rises on the
 core edge after each cycle in which ``clk_phase`` is high. They are therefore in
 phase with the chip's AXI clock as long as ``clk_phase`` meets its window. The
 path from ``clk_phase`` to the divider is part of the sign-off slack check,
-which passes, but no run reports its slack alone. In the top sign-off the
-``sdc`` check read the window against the mean register arrival instead of the
-pin, and that item stands open in ``signoff/pending``.
+which passes, but no run reports its slack alone. The top sign-off ran before
+the locked limits gave the window against the pin, so its ``sdc`` check read the
+window against the mean register arrival and left that item open.
 
 Port budgets
 ------------
@@ -311,8 +312,9 @@ four.
 The static drop limit is 3% per rail, from the bumps to any cell of either
 level. The drops of the two levels add, so the limit is shared between them.
 The top's analysis loads each lane with the power of the lane's own sign-off
-run, and each level takes its own supply pins as ideal sources. The drop of
-the chip's package and grid above the bumps is outside this limit.
+run. The lane's analysis takes its M6 pins as ideal sources and the top's the
+bump feed points, so the drop of the chip's package and grid above the bumps
+is outside this limit.
 
 .. list-table::
    :header-rows: 1

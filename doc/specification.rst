@@ -610,7 +610,7 @@ Clock tree
 The chip's clock spine arrives at the southwest corner, so ``clk`` enters on
 the south edge 5.0 um from that corner, on M5 (at (5.00, 0.04) um in the
 floorplan stage). The divider register and the clock mux are fixed in the
-two rows beside the pin. Both levels build their trees with the same settings:
+rows beside the pin. Both levels build their trees with the same settings:
 a 25 ps skew target, a 50 ps slew target at the registers, a BUFx16f root,
 BUFx4 to BUFx16f buffers and trunks priced on M5. The banks and memories are
 sinks of the tree like the flops beside them, so they are clocked within the
@@ -732,11 +732,11 @@ M6 pins and then through the lane's own grid. The limit is therefore shared as
 1% for the lane, from its M6 pins to its rails, and 2% for the top, from the
 bumps to the lane pins and to its own rails. The top takes the larger share
 because its grid carries the current of the whole block, 276.6 mW, of which
-the four lanes draw 4 x 56.93 = 227.7 mW (top and lane sign-off). Each level's
-analysis takes its own supply pins as ideal sources, and the top loads each
-lane with the power of the lane's own sign-off run. Macro power for the
-analysis is 3.0 mW for a 256x64 bank, 7.5 mW for a 256x256 buffer and 6.0 mW
-for a 2048x39 table, so the drops are estimates.
+the four lanes draw 4 x 56.93 = 227.7 mW (top and lane sign-off). The lane's
+analysis takes its M6 pins as ideal sources and the top's the bump feed points,
+and the top loads each lane with the power of the lane's own sign-off run.
+Macro power for the analysis is 3.0 mW for a 256x64 bank, 7.5 mW for a 256x256
+buffer and 6.0 mW for a 2048x39 table, so the drops are estimates.
 
 The M8 and M9 straps first stood at a pitch of 21.6 um. With the lanes loaded
 the top's drop read 4.47%, so both layers were made four times as dense at the
