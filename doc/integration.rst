@@ -407,7 +407,7 @@ has timed it.
 
 The lanes write no window bank while ``test_mode`` and ``scan_en`` are both
 high, so their windows survive a shift. The top's hash tables and current-LCU
-buffers are not held: in ``shift`` their enables come from scan flops, and
+buffers are not held. In ``shift`` their enables come from scan flops, and
 shifting writes them with whatever the chains carry. After any scan operation
 the chip must pulse ``core_rst_n``. Its clear sweep empties both hash tables,
 and the current-LCU buffers count as empty after the reset and are filled

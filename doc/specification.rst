@@ -616,14 +616,14 @@ BUFx4 to BUFx16f buffers and trunks priced on M5. The banks and memories are
 sinks of the tree like the flops beside them, so they are clocked within the
 tree's skew of their registers.
 
-Limits are counted from the top's ``clk`` pin at every flop and macro of both
-levels: insertion at most 595 ps for ``core_clk`` and 714 ps for ``axi_clk``,
-and skew at most 100 ps within each domain. The lane is built first and alone,
+Insertion may not exceed 595 ps for ``core_clk`` and 714 ps for ``axi_clk``,
+and skew 100 ps within each domain, counted from the top's ``clk`` pin at every
+flop and macro of both levels. The lane is built first and alone,
 so its share is set by its own tree. Its timing view carries that delay as the
 clock tree path of its ``clk`` pin, and the top's tree builder takes each lane
 pin as a sink with that delay behind it and balances it against the top's own
-sinks. The top's share is the rest: the trunk to the lane pins and the tree of
-its own flops and memories. Skew is shared by target. Each level builds to
+sinks. The top's share is the rest, which covers the trunk to the lane pins and the
+tree of its own flops and memories. Skew is shared by target. Each level builds to
 25 ps, so the two add to at most 50 ps, and half of the limit is left
 unassigned.
 
