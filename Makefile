@@ -91,7 +91,7 @@ gds-lane: finish-lane
 
 # one session a corner, from the routed layout
 views-lane: finish-lane
-	@$(STAGE) $(LANE_DIR)/views.stamp --inputs flow/views.tcl flow/common.tcl flow/ibc_lane/settings.tcl \
+	@$(STAGE) $(LANE_DIR)/views.stamp --inputs flow/views.tcl flow/pin_wiring.tcl flow/trim_obstructions.py flow/common.tcl flow/ibc_lane/settings.tcl \
 		constraints/ibc_lane.func.sdc $(LANE_DIR)/final.odb $(LANE_DIR)/final.spef \
 		--outputs $(LANE_DIR)/ibc_lane.lef $(foreach corner,SS TT FF,$(LANE_DIR)/ibc_lane_$(corner).lib) -- \
 		$(foreach corner,SS TT FF,"$(call layout,flow/views.tcl,$(LANE_DIR)/views_$(corner).log,LEVEL=ibc_lane RESULTS_DIR=$(LANE_DIR) CORNER=$(corner))" "&&") true
@@ -455,3 +455,5 @@ equivalence-lane-placed: scan-netlist-lane
 	@$(STAGE) $(LANE_DIR)/equivalence_placed.stamp --inputs $(LANE_RTL) $(SIM_DIR)/ibc_lane/place.v tools/equivalence.sh tools/tools.mk -- \
 		"$(call equivalence,ibc_lane,$(SIM_DIR)/ibc_lane/place.v,$(LANE_DIR)/equivalence_placed,$(LANE_RTL),$(LANE_MACROS),$(LANE_DIR)/stages)"
 	@tail -3 $(LANE_DIR)/equivalence_placed.log
+
+-include flow/handoff.mk

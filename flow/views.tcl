@@ -22,5 +22,8 @@ if {$corner eq "SS"} {
     foreach obstruction [[ord::get_db_block] getObstructions] {
         odb::dbObstruction_destroy $obstruction
     }
-    write_abstract_lef $results/$level.lef
+    source flow/pin_wiring.tcl
+    add_pin_wiring
+    write_abstract_lef $results/$level.raw.lef
+    puts [exec python3 flow/trim_obstructions.py $results/$level.raw.lef $results/$level.lef]
 }
