@@ -1,0 +1,60 @@
+source flow/common.tcl
+
+set mode $::env(MODE)
+set handoff $::env(HANDOFF_DIR)
+read_corner_libraries
+read_db $results/final.odb
+set ::sdc_without_drivers 1
+set ::clock_tree_built 1
+set source constraints/$level.$mode.sdc
+read_sdc $source
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef $results/final.spef
+
+# The chip has no copy of the sign-off helper that finds the register nearest
+# the mean clock arrival, so that register is named outright.
+set in [open $source]
+set lines [split [string trimright [read $in] \n] \n]
+close $in
+set out {}
+set fired {}
+set skip 0
+foreach line $lines {
+    if {$skip} {
+        if {$line eq "\}"} {
+            set skip 0
+        }
+        continue
+    }
+    if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
+        lassign [at_mean_arrival $clock] -> clock_name -> pin
+        lappend out "set $name {-clock $clock_name -reference_pin [get_full_name $pin]}"
+        dict incr fired reference
+        continue
+    }
+    if {$line eq "source /opt/signoff/sdc.tcl"} {
+        dict incr fired helper
+        continue
+    }
+    # the switch of the block's own timing views, with the driving cell it guards
+    if {[regexp {^if \{!\[info exists ::sdc_without_drivers\]} $line]} {
+        dict incr fired drivers
+        set skip 1
+        continue
+    }
+    if {$line eq "# mode"} {
+        lappend out "# clocks as built" "set_propagated_clock \[all_clocks\]" ""
+        dict incr fired propagated
+    }
+    lappend out $line
+}
+foreach rule {reference helper drivers propagated} {
+    if {![dict exists $fired $rule]} {
+        error "constraints: $source has no line for the $rule rule"
+    }
+}
+set handle [open $handoff/$level.$mode.sdc w]
+puts $handle [join $out \n]
+close $handle
+puts "constraints: $handoff/$level.$mode.sdc, rules [dict get $fired]"
