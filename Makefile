@@ -25,7 +25,8 @@ ENGINE_MACROS := fakeram7_256x256 fakeram7_2048x39
 	gds-lane gds-engine signoff-lane signoff-engine equivalence-lane equivalence-engine equivalence-selftest signoff own-checks \
 	flat-timing flat-timing-selftest vt-share vt-share-selftest utilization utilization-selftest \
 	picture-lane picture-engine final-picture-lane final-picture-engine check-256x128 check-256x128-selftest \
-	floorplan-check floorplan-check-selftest route-report route-report-selftest early-lane early-engine clean
+	floorplan-check floorplan-check-selftest route-report route-report-selftest abstract-check abstract-check-selftest \
+	early-lane early-engine clean
 
 all: place-lane place-engine
 
@@ -217,7 +218,7 @@ signoff: gds-lane views-lane gds-engine
 
 own-checks:
 	@status=0; \
-	for check in check-256x128 floorplan-check utilization vt-share flat-timing scan-shift-lane scan-shift-engine xprop route-report equivalence-lane equivalence-engine; do \
+	for check in check-256x128 floorplan-check utilization vt-share flat-timing scan-shift-lane scan-shift-engine xprop route-report abstract-check equivalence-lane equivalence-engine; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -269,6 +270,17 @@ utilization-selftest: floorplan-engine
 		--lef $(FLOORPLAN_LEFS) > $(BUILD)/selftest/utilization.log; then \
 		echo "selftest FAIL: a 16.6 um channel passed"; exit 1; \
 	else grep '^FAIL' $(BUILD)/selftest/utilization.log; echo "selftest PASS: the check refused a wider channel"; fi
+
+# no obstruction of the lane's abstract may continue a pin as a line
+abstract-check: views-lane
+	@python3 scripts/check_abstract_pins.py $(LANE_DIR)/ibc_lane.lef
+
+abstract-check-selftest: views-lane
+	@mkdir -p $(BUILD)/selftest
+	@python3 scripts/damage_layout.py abstract $(LANE_DIR)/ibc_lane.lef $(BUILD)/selftest/stub.lef
+	@if python3 scripts/check_abstract_pins.py $(BUILD)/selftest/stub.lef > $(BUILD)/selftest/abstract.log; then \
+		echo "selftest FAIL: an abstract with an obstruction at a pin's end passed"; exit 1; \
+	else grep '^FAIL' $(BUILD)/selftest/abstract.log; echo "selftest PASS: the check refused an obstruction at a pin's end"; fi
 
 early-lane: place-lane
 	signoff run signoff/ibc_lane.toml --early $(LANE_DIR)/place.def
@@ -422,7 +434,7 @@ ci: tool-check
 	$(MAKE) equivalence-lane-placed
 	$(MAKE) check-256x128 check-256x128-selftest
 	$(MAKE) floorplan-check floorplan-check-selftest
-	$(MAKE) equivalence-engine equivalence-selftest route-report route-report-selftest
+	$(MAKE) equivalence-engine equivalence-selftest route-report route-report-selftest abstract-check abstract-check-selftest
 	$(MAKE) early-lane early-engine
 
 # The placed lane must have every endpoint constrained, every constraint

@@ -4,6 +4,7 @@
   damage_layout.py vt IN.def OUT.def            every RVT and LVT cell turned to SLVT
   damage_layout.py channel IN.def OUT.def UM    the east lane column moved east by UM
   damage_layout.py spef IN.spef OUT.spef FACTOR every capacitance scaled by FACTOR
+  damage_layout.py abstract IN.lef OUT.lef      a 47 nm obstruction below the first pin's end
 """
 
 import re
@@ -55,9 +56,22 @@ def spef(source, target, factor):
             writer.write(line)
 
 
+def abstract(source, target):
+    text = open(source).read()
+    pin = re.search(r"^  PIN \S+\n.*?LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;", text, re.S | re.M)
+    layer, x1, y1, x2, y2 = pin.group(1), *(float(v) for v in pin.groups()[1:])
+    if y2 - y1 >= x2 - x1:
+        stub = (x1, y1 - 0.047, x2, y1)
+    else:
+        stub = (x1 - 0.047, y1, x1, y2)
+    shape = "    LAYER %s ;\n      RECT %.3f %.3f %.3f %.3f ;\n" % (layer, *stub)
+    start = text.index("\n  OBS\n") + len("\n  OBS\n")
+    open(target, "w").write(text[:start] + shape + text[start:])
+
+
 def main():
     kind, *arguments = sys.argv[1:]
-    {"vt": vt, "channel": channel, "spef": spef}[kind](*arguments)
+    {"vt": vt, "channel": channel, "spef": spef, "abstract": abstract}[kind](*arguments)
     return 0
 
 
