@@ -66,3 +66,81 @@ handoff-constraints: finish-engine views-lane
 		$(foreach mode,$(HANDOFF_MODES),constraints/ibc_engine.$(mode).sdc) $(foreach corner,SS FF,$(LANE_DIR)/ibc_lane_$(corner).lib) \
 		$(PLATFORM_STAMP) --outputs $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ibc_engine.$(mode).sdc) -- \
 		$(foreach mode,$(HANDOFF_MODES),"$(call handoff_session,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/constraints_$(mode).log,MODE=$(mode))" "&&") true
+
+# the chip's trial of the views
+
+HANDOFF_SELFTEST_DIR := $(HANDOFF_CHECK_DIR)/selftest
+HANDOFF_CHIP := $(HANDOFF_CHECK_DIR)/chip.v
+HANDOFF_TIMING_CORNERS := SS FF
+HANDOFF_CONSTRAINT_RUNS := func-SS func-FF shift-SS shift-FF
+HANDOFF_EMPTY_CELLS := $(LANE_MACROS) $(ENGINE_MACROS)
+
+# handoff_ports: abstract, timing views, netlist, log
+handoff_ports = python3 scripts/handoff_ports.py --top ibc_engine --lef $(1) --liberty $(2) --netlist $(3) \
+	--pins $(HANDOFF_DIR)/ibc_engine.pins > $(4) 2>&1
+
+# handoff_gds_check: layout, log
+handoff_gds_check = python3 scripts/handoff_gds.py --gds $(1) --lef $(HANDOFF_DIR)/ibc_engine.lef --block ibc_lane 4 \
+	--without-layout $(HANDOFF_EMPTY_CELLS) > $(2) 2>&1
+
+# handoff_timing: corner, log, timing view, abstract
+handoff_timing = $(call layout,scripts/handoff_timing.tcl,$(2),CORNER=$(1) VIEW_LEF=$(4) VIEW_LIBERTY=$(3) \
+	VIEW_CLOCKS=$(HANDOFF_DIR)/ibc_engine_$(1).clocks CHIP_NETLIST=$(HANDOFF_CHIP) CHIP_SDC=tests/cases/handoff/chip.func.sdc \
+	BUDGETS=tests/cases/handoff/budgets.txt CHECK_DIR=$(dir $(2)))
+
+# handoff_constraints: mode, corner, log, netlist of the top
+handoff_constraints = $(call layout,scripts/handoff_constraints.tcl,$(3),MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) NETLIST=$(4))
+
+handoff-check: handoff
+	@rm -rf $(HANDOFF_CHECK_DIR)/views && mkdir -p $(HANDOFF_CHECK_DIR)/views
+	@python3 scripts/handoff_chip.py rtl/engine/ibc_engine.sv $(HANDOFF_CHIP)
+	@status=0; log=$(HANDOFF_CHECK_DIR)/views; \
+	$(call handoff_ports,$(HANDOFF_DIR)/ibc_engine.lef,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ibc_engine_$(corner).lib),$(HANDOFF_DIR)/ibc_engine.v,$$log/ports.log) \
+		|| status=1; \
+	grep -E '^(PASS|FAIL)' $$log/ports.log || status=1; \
+	$(call handoff_gds_check,$(HANDOFF_DIR)/ibc_engine.gds,$$log/gds.log) || status=1; \
+	grep -E '^(PASS|FAIL)' $$log/gds.log || status=1; \
+	for corner in $(HANDOFF_TIMING_CORNERS); do \
+		$(call handoff_timing,$$corner,$$log/timing_$$corner.log,$(HANDOFF_DIR)/ibc_engine_$$corner.lib,$(HANDOFF_DIR)/ibc_engine.lef) \
+			> /dev/null || status=1; \
+		grep -E '^(PASS|FAIL)' $$log/timing_$$corner.log || status=1; \
+	done; \
+	for run in $(HANDOFF_CONSTRAINT_RUNS); do \
+		$(call handoff_constraints,$${run%-*},$${run#*-},$$log/constraints_$$run.log,$(HANDOFF_DIR)/ibc_engine.v) \
+			> /dev/null || status=1; \
+		grep -E '^(PASS|FAIL)' $$log/constraints_$$run.log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "handoff-check: every check passed"; else echo "handoff-check: FAIL"; fi; \
+	exit $$status
+
+# handoff_refused: check command, its log, the damage
+define handoff_refused
+	@if ( $(1) ) > /dev/null 2>&1; then \
+		echo "handoff-check-selftest FAIL: $(3) passed"; exit 1; \
+	fi; \
+	grep -h '^FAIL' $(2) | head -2; echo "handoff-check-selftest: $(3) was refused"
+endef
+
+# Each check must refuse at least one damaged view: an abstract with a pin
+# renamed and one with a pin moved 2 um along its edge, a timing view with a
+# pin renamed and one with 300 ps more setup on rec_valid, a netlist with a
+# port renamed, and a layout whose lane is empty.
+handoff-check-selftest: handoff
+	@rm -rf $(HANDOFF_SELFTEST_DIR) && mkdir -p $(HANDOFF_SELFTEST_DIR)
+	@python3 scripts/handoff_chip.py rtl/engine/ibc_engine.sv $(HANDOFF_CHIP) > /dev/null
+	@cd $(HANDOFF_SELFTEST_DIR) && handoff=$(abspath $(HANDOFF_DIR)) && damage="python3 $(CURDIR)/scripts/handoff_damage.py" && \
+		$$damage lef-rename $$handoff/ibc_engine.lef renamed.lef cur_valid cur_valid_renamed && \
+		$$damage lef-move $$handoff/ibc_engine.lef moved.lef cur_valid 2.0 && \
+		$$damage liberty-rename $$handoff/ibc_engine_SS.lib renamed_SS.lib cur_valid cur_valid_renamed && \
+		$$damage liberty-setup $$handoff/ibc_engine_SS.lib slow_SS.lib rec_valid 300 && \
+		$$damage netlist-rename $$handoff/ibc_engine.v renamed.v cur_valid cur_valid_renamed && \
+		$$damage gds-empty $$handoff/ibc_engine.gds empty_lane.gds ibc_lane
+	$(call handoff_refused,$(call handoff_ports,$(HANDOFF_SELFTEST_DIR)/renamed.lef,$(HANDOFF_DIR)/ibc_engine_SS.lib,$(HANDOFF_DIR)/ibc_engine.v,$(HANDOFF_SELFTEST_DIR)/ports_lef_renamed.log),$(HANDOFF_SELFTEST_DIR)/ports_lef_renamed.log,the port check of an abstract with a pin renamed)
+	$(call handoff_refused,$(call handoff_ports,$(HANDOFF_SELFTEST_DIR)/moved.lef,$(HANDOFF_DIR)/ibc_engine_SS.lib,$(HANDOFF_DIR)/ibc_engine.v,$(HANDOFF_SELFTEST_DIR)/ports_lef_moved.log),$(HANDOFF_SELFTEST_DIR)/ports_lef_moved.log,the port check of an abstract with a pin moved)
+	$(call handoff_refused,$(call handoff_ports,$(HANDOFF_DIR)/ibc_engine.lef,$(HANDOFF_SELFTEST_DIR)/renamed_SS.lib,$(HANDOFF_DIR)/ibc_engine.v,$(HANDOFF_SELFTEST_DIR)/ports_liberty_renamed.log),$(HANDOFF_SELFTEST_DIR)/ports_liberty_renamed.log,the port check of a timing view with a pin renamed)
+	$(call handoff_refused,$(call handoff_ports,$(HANDOFF_DIR)/ibc_engine.lef,$(HANDOFF_DIR)/ibc_engine_SS.lib,$(HANDOFF_SELFTEST_DIR)/renamed.v,$(HANDOFF_SELFTEST_DIR)/ports_netlist_renamed.log),$(HANDOFF_SELFTEST_DIR)/ports_netlist_renamed.log,the port check of a netlist with a port renamed)
+	$(call handoff_refused,$(call handoff_timing,SS,$(HANDOFF_SELFTEST_DIR)/timing_renamed.log,$(HANDOFF_SELFTEST_DIR)/renamed_SS.lib,$(HANDOFF_DIR)/ibc_engine.lef),$(HANDOFF_SELFTEST_DIR)/timing_renamed.log,the chip timing with a timing view with a pin renamed)
+	$(call handoff_refused,$(call handoff_timing,SS,$(HANDOFF_SELFTEST_DIR)/timing_slow.log,$(HANDOFF_SELFTEST_DIR)/slow_SS.lib,$(HANDOFF_DIR)/ibc_engine.lef),$(HANDOFF_SELFTEST_DIR)/timing_slow.log,the chip timing with 300 ps more setup on rec_valid)
+	$(call handoff_refused,$(call handoff_constraints,func,SS,$(HANDOFF_SELFTEST_DIR)/constraints_renamed.log,$(HANDOFF_SELFTEST_DIR)/renamed.v),$(HANDOFF_SELFTEST_DIR)/constraints_renamed.log,the constraints on a netlist with a port renamed)
+	$(call handoff_refused,$(call handoff_gds_check,$(HANDOFF_SELFTEST_DIR)/empty_lane.gds,$(HANDOFF_SELFTEST_DIR)/gds_empty.log),$(HANDOFF_SELFTEST_DIR)/gds_empty.log,the layout check of a GDS whose lane is empty)
+	@echo "handoff-check-selftest: every damaged view was refused"
