@@ -89,7 +89,8 @@ handoff_timing = $(call layout,scripts/handoff_timing.tcl,$(2),CORNER=$(1) VIEW_
 	BUDGETS=tests/cases/handoff/budgets.txt CHECK_DIR=$(dir $(2)))
 
 # handoff_constraints: mode, corner, log, netlist of the top
-handoff_constraints = $(call layout,scripts/handoff_constraints.tcl,$(3),MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) NETLIST=$(4))
+handoff_constraints = $(call layout,scripts/handoff_constraints.tcl,$(3),MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
+	NETLIST=$(4) CHECK_DIR=$(dir $(3)))
 
 handoff-check: handoff
 	@rm -rf $(HANDOFF_CHECK_DIR)/views && mkdir -p $(HANDOFF_CHECK_DIR)/views
@@ -109,6 +110,14 @@ handoff-check: handoff
 		$(call handoff_constraints,$${run%-*},$${run#*-},$$log/constraints_$$run.log,$(HANDOFF_DIR)/ibc_engine.v) \
 			> /dev/null || status=1; \
 		grep -E '^(PASS|FAIL)' $$log/constraints_$$run.log || status=1; \
+	done; \
+	for corner in $(HANDOFF_TIMING_CORNERS); do \
+		if cmp -s $$log/untimed_view_$$corner.txt $$log/untimed_netlist_func_$$corner.txt; then \
+			echo "PASS untimed/$$corner: the timing view and the netlist leave the same $$(wc -l < $$log/untimed_view_$$corner.txt) pins untimed in func"; \
+		else \
+			echo "FAIL untimed/$$corner: the timing view and the netlist leave different pins untimed in func"; \
+			diff $$log/untimed_view_$$corner.txt $$log/untimed_netlist_func_$$corner.txt | head -5; status=1; \
+		fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "handoff-check: every check passed"; else echo "handoff-check: FAIL"; fi; \
 	exit $$status

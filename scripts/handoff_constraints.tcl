@@ -1,5 +1,5 @@
-# Run from the project root with MODE, CORNER, PLATFORM_DIR and HANDOFF_DIR
-# set. NETLIST may name another netlist of the top.
+# Run from the project root with MODE, CORNER, PLATFORM_DIR, HANDOFF_DIR and
+# CHECK_DIR set. NETLIST may name another netlist of the top.
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -63,6 +63,21 @@ foreach line [split $report \n] {
 verdict constrained/$mode/$corner [expr {![llength $problems]}] \
     "[expr {[llength $problems] ? [join [lrange $problems 0 12] "; "] : "no unconstrained endpoint, unclocked register, loop or bad generated clock"}]"
 puts "inputs that drive nothing: [expr {[llength $unloaded] ? $unloaded : "none"}]"
+
+# ports that no path of this mode reaches, for comparison with the timing view
+set untimed {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {clk VDD VSS}} continue
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    if {![llength [find_timing_paths $side $port -path_delay min_max -group_path_count 1]]} {
+        lappend untimed $name
+    }
+}
+set out [open $::env(CHECK_DIR)/untimed_netlist_${mode}_$corner.txt w]
+puts $out [join [lsort -dictionary $untimed] \n]
+close $out
+puts "ports without a timed path: [llength $untimed]"
 
 # slack
 set hold [worst_slack -min]

@@ -87,7 +87,6 @@ foreach edge [concat {*}[get_timing_edges -of_objects $engine]] {
 # every chip register on a timed pin reaches the block through a met path
 set groups {launch_cur launch_rec launch_res launch_axi phase_clk reset_ launch_scan
     capture_cur capture_rec capture_res capture_axi capture_scan}
-set untimed {}
 foreach group $groups {
     set count 0
     set worst(max) 1e30
@@ -101,10 +100,7 @@ foreach group $groups {
             set pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/QN]] -filter "direction == input"] 0]
         }
         set pin_name [get_full_name $pin]
-        if {![dict exists $timed $pin_name]} {
-            lappend untimed [get_name $pin]
-            continue
-        }
+        if {![dict exists $timed $pin_name]} continue
         incr count
         set found 0
         foreach side {max min} {
@@ -126,7 +122,18 @@ foreach group $groups {
     }
     verdict $group/$corner $ok $detail
 }
-puts "pins without arcs in the timing view: [lsort -dictionary $untimed]"
+
+# every pin without arcs, for comparison with the netlist
+set untimed {}
+foreach pin [get_pins -of_objects $engine] {
+    if {[get_name $pin] ne "clk" && ![dict exists $timed [get_full_name $pin]]} {
+        lappend untimed [get_name $pin]
+    }
+}
+set out [open $::env(CHECK_DIR)/untimed_view_$corner.txt w]
+puts $out [join [lsort -dictionary $untimed] \n]
+close $out
+puts "pins without arcs in the timing view: [llength $untimed]"
 
 # the whole chip
 verdict chip/$corner [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0}] \
