@@ -40,6 +40,7 @@
       "+test=workload",
       "+test=exact",
       "+test=edge",
+      "+test=surplus",
       "+test=rows",
       "+test=flat",
       "+test=enables",

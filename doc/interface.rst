@@ -128,6 +128,18 @@ carries them with that LCU through search and merge. A register write therefore
 takes effect at the next header beat (picture size: the next picture start),
 whatever block is being searched.
 
+A stream that carries more LCUs than the picture has is neither stopped nor
+flagged. Each surplus LCU is taken like any other. Its header and 1,024 beats
+are accepted, its four reconstruction quadrants must follow, ``STATUS`` shows
+the engine busy while it is inside, and ``LCU_COUNT`` counts it once it has
+left. The engine writes 2,688 empty words for it, whose LCU column and row
+fields carry the count past the picture (row ceil(height / 128) and below,
+modulo 32). No status bit or response marks the error. The next picture start
+restarts the count at column 0 and row 0, so the following picture is searched
+normally, and a core reset clears it as well. Hash entries made from the
+surplus reconstruction stay in the tables and can give hits in the next
+picture, as entries of any earlier LCU can.
+
 ``cur_ready`` is low while the half of the current-LCU buffer that the next beat
 needs is still read for the current LCU. Blocks 0 to 31 of the next LCU wait
 until the search of the current LCU's block 31 has ended, and blocks 32 to 63

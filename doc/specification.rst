@@ -135,6 +135,15 @@ i3 i2 i1 i0 of i, 8x8 sub-block j at (8 (j mod 2), 8 (j / 2)), and the 16x16 at
 The window of each lane holds 128x128 pixels as a ring. A pixel of the current
 LCU row lies at ring column xr = X mod 128 and ring row yr = Y - Ly.
 
+A picture has ceil(width / 128) LCU columns and ceil(height / 128) LCU rows.
+An LCU that a stream carries after the picture's last LCU is an input error.
+It is counted on in raster order, so it lies in row ceil(height / 128) or below,
+and each of its blocks is wholly outside the picture (see `Candidates`_). Its
+reconstruction is still needed for the schedule below, and is written into the
+windows and inserted into the hash tables like that of any other LCU. The LCU
+row is counted in five bits, so an LCU that would lie in row 32 is searched as
+row 0 again.
+
 Reference area and schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -96,9 +96,24 @@ class Engine:
         self.string_table = HashTable()
         self.lane = Lane()
         self.statistics = {"listed": [], "dispatched": [], "sources": {}, "outside_blocks": 0}
+        self.places = None
 
     def lcu_place(self, lcu):
+        if self.places is not None:
+            return self.places[lcu]
         return lcu % self.columns, lcu // self.columns
+
+    def count_places(self, headers):
+        # columns and rows restart at each picture start and run on past the
+        # picture's last row for the LCUs of a stream that holds too many
+        places = []
+        index = 0
+        for header in headers:
+            if parse_header(header)[1]:
+                index = 0
+            places.append((index % self.columns, (index // self.columns) % 32))
+            index += 1
+        return places
 
     def quadrant_origin(self, quadrant):
         column, row = self.lcu_place(quadrant // 4)
@@ -112,6 +127,7 @@ class Engine:
         y_ring0 = top - row * LCU
         x_ring0 = left % LCU
         self.lane.window[y_ring0:y_ring0 + QUADRANT, x_ring0:x_ring0 + QUADRANT] = pixels
+        self.picture[top:top + QUADRANT, left:left + QUADRANT] = pixels
 
         # inserts in order of last pixel, then x
         runs = []
@@ -251,21 +267,22 @@ class Engine:
     def run(self, current_beats, reconstruction_beats):
         lcus = len(current_beats) // (1 + 64 * 16)
         assert len(current_beats) == lcus * (1 + 64 * 16)
-        rows = -(-lcus // self.columns)
+        assert parse_header(current_beats[0])[1], "the stream starts with a picture"
+        self.places = self.count_places(current_beats[::1025])
+        rows = max(row for _, row in self.places) + 1
+
+        # the picture holds what the window was last given at each position, so
+        # a later picture overwrites an earlier one quadrant by quadrant
         self.picture = np.zeros((rows * LCU, self.columns * LCU), dtype=np.uint8)
         quadrants = []
         for quadrant in range(len(reconstruction_beats) // 256):
             beats = reconstruction_beats[256 * quadrant:256 * quadrant + 256]
-            pixels = np.stack([unpack_pixels(beat) for beat in beats]).reshape(QUADRANT, QUADRANT)
-            quadrants.append(pixels)
-            left, top = self.quadrant_origin(quadrant)
-            self.picture[top:top + QUADRANT, left:left + QUADRANT] = pixels
+            quadrants.append(np.stack([unpack_pixels(beat) for beat in beats]).reshape(QUADRANT, QUADRANT))
 
         words = []
         for lcu in range(lcus):
             beats = current_beats[lcu * 1025:(lcu + 1) * 1025]
-            predictors, picture_start = parse_header(beats[0])
-            assert picture_start == (lcu == 0), "one picture a case"
+            predictors, _ = parse_header(beats[0])
             for block in range(64):
                 quadrant = 4 * lcu + block // 16
                 if block % 16 == 0 and quadrant >= 2:

@@ -222,7 +222,7 @@ class PictureBuilder:
         self.canvas[block_y + first_row:block_y + 16, block_x:block_x + 16] = area[first_row:]
         self.copies.append((lcu, block, x - block_x, y - block_y, first_row, changes))
 
-    def streams(self, picture_fill=None):
+    def streams(self, picture_fill=None, last=True):
         current = []
         for lcu in range(self.lcus):
             current.append(pack_header(self.predictors[lcu], int(lcu == 0)))
@@ -231,7 +231,7 @@ class PictureBuilder:
                 for row in range(16):
                     current.append(pack_pixels(self.canvas[block_y + row, block_x:block_x + 16]))
         reconstruction = []
-        for quadrant in range(4 * self.lcus - 1):
+        for quadrant in range(4 * self.lcus - int(last)):
             left, top = self.checker.quadrant_origin(quadrant)
             for row in range(64):
                 for beat in range(4):
@@ -362,6 +362,30 @@ def engine_rounds_zero(rng):
     return builder, {"lambda": 24, "rounds": 0, "control": 0xF, "flags": 1}
 
 
+class RepeatedPicture:
+    """The picture with its surplus LCUs, then the same picture again without them."""
+
+    def __init__(self, builder, inside):
+        self.builder = builder
+        self.inside = inside
+        self.width = builder.width
+        self.height = builder.height
+        self.lcus = builder.lcus + inside
+        self.copies = builder.copies
+
+    def streams(self):
+        current, reconstruction = self.builder.streams(last=False)
+        current += current[:1025 * self.inside]
+        reconstruction += reconstruction[:256 * (4 * self.inside - 1)]
+        return current, reconstruction
+
+
+def engine_surplus(rng):
+    builder = PictureBuilder(rng, 128, 112, 2, screen_background(rng))
+    mixed_picture(builder, vectors=[(0, -64), (-32, -64)])
+    return RepeatedPicture(builder, 1), {"lambda": 16, "rounds": 8, "control": 0x7, "flags": 1}
+
+
 def write_engine_case(name, seed, build):
     start = time.time()
     rng = np.random.default_rng(seed)
@@ -406,6 +430,7 @@ ENGINE_CASES = [
     ("workload", 205, engine_workload),
     ("enables", 206, engine_enables),
     ("rounds_zero", 207, engine_rounds_zero),
+    ("surplus", 208, engine_surplus),
 ]
 
 

@@ -15,7 +15,7 @@ from lane_model import check_lane_case, read_lane_case  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 LANE_CASES = ["basic", "ties", "lambda", "p8"]
-ENGINE_CASES = ["exact_small", "edge_2160", "row_offsets", "flat", "workload", "enables", "rounds_zero"]
+ENGINE_CASES = ["exact_small", "edge_2160", "row_offsets", "flat", "workload", "enables", "rounds_zero", "surplus"]
 
 
 def bitwise_crc12(data):
@@ -117,10 +117,11 @@ class NaiveEngine:
         self.columns = (self.width + 127) // 128
         self.tables = {"block": {}, "string": {}}
         self.window = np.zeros((128, 128), dtype=np.int64)
+        self.places = []
 
     def place(self, quadrant):
         lcu, q = divmod(quadrant, 4)
-        column, row = lcu % self.columns, lcu // self.columns
+        column, row = self.places[lcu]
         return column, row, column * 128 + 64 * (q % 2), row * 128 + 64 * (q // 2)
 
     def insert(self, table, key, entry):
@@ -161,7 +162,7 @@ class NaiveEngine:
         return True
 
     def block_words(self, lcu, block, current, predictors):
-        column, row = lcu % self.columns, lcu // self.columns
+        column, row = self.places[lcu]
         q = block // 16
         offset_x, offset_y = block_position(block)
         block_x, block_y = 128 * column + offset_x, 128 * row + offset_y
@@ -217,6 +218,11 @@ class NaiveEngine:
     def run(self, current, reconstruction):
         quadrants = [np.array([[(beat >> (8 * i)) & 255 for beat in reconstruction[256 * s + 4 * r:256 * s + 4 * r + 4]
                                 for i in range(16)] for r in range(64)]) for s in range(len(reconstruction) // 256)]
+        index = 0
+        for header in current[::1025]:
+            index = 0 if (header >> 126) & 1 else index
+            self.places.append((index % self.columns, index // self.columns))
+            index += 1
         words = []
         for lcu in range(len(current) // 1025):
             beats = current[1025 * lcu:1025 * lcu + 1025]
@@ -298,7 +304,7 @@ def test_engine_cases_current():
 
 
 def test_engine_against_naive():
-    for name in ["exact_small", "edge_2160", "row_offsets", "enables", "rounds_zero"]:
+    for name in ["exact_small", "edge_2160", "row_offsets", "enables", "rounds_zero", "surplus"]:
         folder = CASES / "engine" / name
         meta = read_hex(folder / "meta.hex")
         words = NaiveEngine(meta).run(read_hex(folder / "cur.hex"), read_hex(folder / "rec.hex"))
