@@ -92,6 +92,14 @@ handoff_timing = $(call layout,scripts/handoff_timing.tcl,$(2),CORNER=$(1) VIEW_
 handoff_constraints = $(call layout,scripts/handoff_constraints.tcl,$(3),MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
 	NETLIST=$(4) CHECK_DIR=$(dir $(3)))
 
+# handoff_untimed: pins without arcs in the timing view, ports without paths in the netlist, corner
+handoff_untimed = if cmp -s $(1) $(2); then \
+		echo "PASS untimed/$(3): the timing view and the netlist leave the same $$(wc -l < $(1)) pins untimed in func"; \
+	else \
+		echo "FAIL untimed/$(3): the timing view and the netlist leave different pins untimed in func"; \
+		diff $(1) $(2) | head -5; false; \
+	fi
+
 handoff-check: handoff
 	@rm -rf $(HANDOFF_CHECK_DIR)/views && mkdir -p $(HANDOFF_CHECK_DIR)/views
 	@python3 scripts/handoff_chip.py rtl/engine/ibc_engine.sv $(HANDOFF_CHIP)
@@ -112,12 +120,7 @@ handoff-check: handoff
 		grep -E '^(PASS|FAIL)' $$log/constraints_$$run.log || status=1; \
 	done; \
 	for corner in $(HANDOFF_TIMING_CORNERS); do \
-		if cmp -s $$log/untimed_view_$$corner.txt $$log/untimed_netlist_func_$$corner.txt; then \
-			echo "PASS untimed/$$corner: the timing view and the netlist leave the same $$(wc -l < $$log/untimed_view_$$corner.txt) pins untimed in func"; \
-		else \
-			echo "FAIL untimed/$$corner: the timing view and the netlist leave different pins untimed in func"; \
-			diff $$log/untimed_view_$$corner.txt $$log/untimed_netlist_func_$$corner.txt | head -5; status=1; \
-		fi; \
+		$(call handoff_untimed,$$log/untimed_view_$$corner.txt,$$log/untimed_netlist_func_$$corner.txt,$$corner) || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "handoff-check: every check passed"; else echo "handoff-check: FAIL"; fi; \
 	exit $$status
@@ -132,8 +135,9 @@ endef
 
 # Each check must refuse at least one damaged view: an abstract with a pin
 # renamed and one with a pin moved 2 um along its edge, a timing view with a
-# pin renamed and one with 300 ps more setup on rec_valid, a netlist with a
-# port renamed, and a layout whose lane is empty.
+# pin renamed, one with 300 ps more setup on rec_valid and one without the
+# arcs of rec_valid, a netlist with a port renamed, and a layout whose lane is
+# empty.
 handoff-check-selftest: handoff
 	@rm -rf $(HANDOFF_SELFTEST_DIR) && mkdir -p $(HANDOFF_SELFTEST_DIR)
 	@python3 scripts/handoff_chip.py rtl/engine/ibc_engine.sv $(HANDOFF_CHIP) > /dev/null
@@ -142,6 +146,7 @@ handoff-check-selftest: handoff
 		$$damage lef-move $$handoff/ibc_engine.lef moved.lef cur_valid 2.0 && \
 		$$damage liberty-rename $$handoff/ibc_engine_SS.lib renamed_SS.lib cur_valid cur_valid_renamed && \
 		$$damage liberty-setup $$handoff/ibc_engine_SS.lib slow_SS.lib rec_valid 300 && \
+		$$damage liberty-untime $$handoff/ibc_engine_SS.lib untimed_SS.lib rec_valid && \
 		$$damage netlist-rename $$handoff/ibc_engine.v renamed.v cur_valid cur_valid_renamed && \
 		$$damage gds-empty $$handoff/ibc_engine.gds empty_lane.gds ibc_lane
 	$(call handoff_refused,$(call handoff_ports,$(HANDOFF_SELFTEST_DIR)/renamed.lef,$(HANDOFF_DIR)/ibc_engine_SS.lib,$(HANDOFF_DIR)/ibc_engine.v,$(HANDOFF_SELFTEST_DIR)/ports_lef_renamed.log),$(HANDOFF_SELFTEST_DIR)/ports_lef_renamed.log,the port check of an abstract with a pin renamed)
@@ -152,4 +157,9 @@ handoff-check-selftest: handoff
 	$(call handoff_refused,$(call handoff_timing,SS,$(HANDOFF_SELFTEST_DIR)/timing_slow.log,$(HANDOFF_SELFTEST_DIR)/slow_SS.lib,$(HANDOFF_DIR)/ibc_engine.lef),$(HANDOFF_SELFTEST_DIR)/timing_slow.log,the chip timing with 300 ps more setup on rec_valid)
 	$(call handoff_refused,$(call handoff_constraints,func,SS,$(HANDOFF_SELFTEST_DIR)/constraints_renamed.log,$(HANDOFF_SELFTEST_DIR)/renamed.v),$(HANDOFF_SELFTEST_DIR)/constraints_renamed.log,the constraints on a netlist with a port renamed)
 	$(call handoff_refused,$(call handoff_gds_check,$(HANDOFF_SELFTEST_DIR)/empty_lane.gds,$(HANDOFF_SELFTEST_DIR)/gds_empty.log),$(HANDOFF_SELFTEST_DIR)/gds_empty.log,the layout check of a GDS whose lane is empty)
+	@mkdir -p $(HANDOFF_SELFTEST_DIR)/untimed
+	@( $(call handoff_timing,SS,$(HANDOFF_SELFTEST_DIR)/untimed/timing.log,$(HANDOFF_SELFTEST_DIR)/untimed_SS.lib,$(HANDOFF_DIR)/ibc_engine.lef) && \
+		$(call handoff_constraints,func,SS,$(HANDOFF_SELFTEST_DIR)/untimed/constraints.log,$(HANDOFF_DIR)/ibc_engine.v) ) > /dev/null \
+		|| { echo "handoff-check-selftest FAIL: the chip timing or the constraints did not run on a view without the arcs of rec_valid"; exit 1; }
+	$(call handoff_refused,$(call handoff_untimed,$(HANDOFF_SELFTEST_DIR)/untimed/untimed_view_SS.txt,$(HANDOFF_SELFTEST_DIR)/untimed/untimed_netlist_func_SS.txt,SS) > $(HANDOFF_SELFTEST_DIR)/untimed/compare.log,$(HANDOFF_SELFTEST_DIR)/untimed/compare.log,the comparison of untimed pins for a timing view without the arcs of rec_valid)
 	@echo "handoff-check-selftest: every damaged view was refused"

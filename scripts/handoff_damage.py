@@ -7,6 +7,7 @@ Run as: handoff_damage.py KIND SOURCE COPY [PIN [VALUE]]
   lef-move       the pin's shapes move VALUE um along its edge
   liberty-rename the pin takes the name VALUE
   liberty-setup  the pin's setup constraints grow by VALUE ps
+  liberty-untime the pin loses its timing groups
   netlist-rename the port and its net take the name VALUE
   gds-empty      the cell PIN loses its layout
 """
@@ -66,6 +67,16 @@ def liberty_setup(text, pin, amount):
     return text[:start] + changed + text[end:], changed != body
 
 
+def liberty_untime(text, pin):
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        return text, False
+    end = text.find("\n    pin(", start + 1)
+    body = text[start:end]
+    changed = re.sub(r"\n      timing\(\) \{.*?\n      \}", "", body, flags=re.S)
+    return text[:start] + changed + text[end:], changed != body
+
+
 def netlist_rename(text, pin, name):
     text, count = re.subn(rf"\b{re.escape(pin)}\b", name, text)
     return text, count > 0
@@ -96,6 +107,7 @@ def main():
                   "lef-move": lambda: lef_move(text, pin, float(value)),
                   "liberty-rename": lambda: liberty_rename(text, pin, value),
                   "liberty-setup": lambda: liberty_setup(text, pin, float(value)),
+                  "liberty-untime": lambda: liberty_untime(text, pin),
                   "netlist-rename": lambda: netlist_rename(text, pin, value)}[kind]
         text, ok = damage()
         if ok:
