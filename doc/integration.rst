@@ -31,40 +31,156 @@ Each table names the run that made its figures:
 Hand-off views
 --------------
 
-``make`` builds every view from the repository and the installed tools. The
-views of a level are written under ``build/<level>/``.
+``make handoff`` writes every view of the routed block into ``build/handoff/``.
+It depends on the layout stages of both levels, so a clean checkout builds the
+layout first, and each view is written again whenever the content of its
+inputs changes. The stages are ``flow/handoff.mk`` and the scripts in
+``flow/handoff/``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - made by
+     - content
    * - layout
-     - ``final.gds``
-     - ``make gds-engine`` (the lanes' GDS is merged in)
+     - ``ibc_engine.gds``
+     - GDSII of the whole block, streamed from the routed DEF with the standard
+       cells and the four lanes merged in. The fakeram macros remain empty
+       cells, because the PDK has no layout for them.
    * - abstract
      - ``ibc_engine.lef``
-     - ``make views-engine``
+     - LEF macro of 450.144 by 209.52 um. Signal pins are on M4 (west, east)
+       and M5 (north, south), each with its own wiring on its layer. M1 to M7
+       are obstructed over the whole block, the M8 straps are obstructions,
+       and ``VDD`` and ``VSS`` are the M9 straps.
    * - timing views
-     - ``ibc_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - ``make views-engine``, one session a corner
-   * - netlist
-     - ``final.v``
-     - ``make gds-engine``
+     - ``ibc_engine_SS.lib``, ``ibc_engine_TT.lib``, ``ibc_engine_FF.lib``
+     - Liberty, one cell. Each corner is written in a session of its own from
+       the routed layout and its parasitics, with the ``func`` constraints read
+       without their driving cell.
+   * - clock arrivals
+     - ``ibc_engine_SS.clocks``, ``_TT.clocks``, ``_FF.clocks``
+     - for each clock, the mean arrival at the block's registers and the early
+       and late arrival at the register nearest that mean, in ps
+   * - netlists
+     - ``ibc_engine.v``, ``ibc_lane.v``
+     - Verilog of both levels without fill cells. The top instantiates the
+       lanes as ``ibc_lane``.
    * - parasitics
-     - ``final.spef``
-     - ``make gds-engine``
+     - ``ibc_engine.spef``, ``ibc_lane.spef``
+     - SPEF of both levels. The lane's file serves all four instances.
    * - constraints
-     - ``constraints/ibc_engine.func.sdc``, ``constraints/ibc_engine.shift.sdc``
-     - committed
+     - ``ibc_engine.func.sdc``, ``ibc_engine.shift.sdc``
+     - The block's own constraints of each mode, with propagated clocks and
+       the register nearest the mean clock arrival named as the reference pin
+       of the port delays. The driving cell and the sign-off helper are left
+       out.
    * - pin order
      - ``ibc_engine.pins``
-     - ``make views-engine``
+     - text, described below
 
-The timing views are written from the routed layout with the constraints read
-without their driving cells, because the views would otherwise count the port
-driver into every arc.
+The timing views are written without the input driving cell, because the chip
+adds its own and the views would otherwise count it into every arc. The port
+budgets count from the clock arrival at the block's registers, which no
+Liberty file can hold, so it is delivered in the clock arrival files.
+
+Note that a timing view must be read with the clock propagated at ``clk``. With
+an ideal clock there, the timer moves the block's internal clock back by the
+clock tree delay that the view lists for the pin (``min_clock_tree_path`` and
+``max_clock_tree_path``). At the slow corner that made hold at the block's
+inputs look about 400 ps better than the block's own analysis.
+
+The first line of the pin order file gives the block's name and its width and
+height in um. Every further line describes one port bit: edge (``south``,
+``east``, ``north`` or ``west``), layer, position of the pin's centre along the
+edge in um, direction, and name. The position is counted from the west edge on
+the south and north edges and from the south edge on the east and west edges.
+The lines run edge by edge in that order, and by increasing position along
+each edge. The supply pins are not listed.
+
+.. code-block:: text
+
+   ibc_engine 450.144 209.520
+   south M5     5.004 input  clk
+   west  M4   157.500 input  cur_valid
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` tries the views as the chip would use them, in sessions
+that read only ``build/handoff/``, the PDK and the test inputs in
+``tests/cases/handoff/``. The chip's trial timing uses a netlist with one
+register on every port bit of ``ibc_engine``, taken from the RTL ports. Each
+register stands for the chip's whole side of its interface: it is clocked at
+the early and late arrival of the block's reference register, and its
+clock-to-output delay (inputs of the block) or its setup and hold (outputs) is
+set to the budget of `Port budgets`_ through SDF. The ``clk_phase`` register is
+clocked at the pin and settles 50 to 300 ps after it. The AXI ports are timed
+over two cycles of ``clk``, setup is not checked on the scan ports, and hold is
+not checked on the resets, as in the block's constraints. The budgets are in
+``tests/cases/handoff/budgets.txt`` and the chip's constraints in
+``tests/cases/handoff/chip.func.sdc``.
+
+The figures are from the hand-off check run (``make handoff-check`` at commit
+``3ab3391``, logs in ``build/handoff_check/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it shows
+     - result
+   * - ports
+     - the abstract, the three timing views, the top's netlist and the pin
+       order file list the same ports with the same directions and bus widths,
+       and the supplies are on M9 alone
+     - 34 ports, 510 bits, 166 supply straps
+   * - pin places
+     - every signal pin of the abstract stands on the edge, layer and position
+       (within 1.5 nm) of the pin order file
+     - 46 south, 98 east, 106 north, 260 west
+   * - layout
+     - the GDS has ``ibc_engine`` as its only top cell, the outline of the
+       abstract, four lane instances with their layout, and no empty cell but
+       the fakeram macros
+     - passed
+   * - chip timing, SS
+     - the chip netlist links to the abstract and the slow view, every port
+       bit has a timing port, and every register on a timed pin meets setup
+       and hold
+     - worst setup +44.3 ps (``rec_ready``), worst hold +43.0 ps (current
+       pixels)
+   * - chip timing, FF
+     - the same with the fast view
+     - worst setup +205.0 ps, worst hold +15.2 ps (reconstruction)
+   * - untimed pins
+     - the pins without arcs in the SS and FF views are exactly the ports that
+       no path of the netlist reaches in ``func``
+     - 41 pins (``test_mode``, ``scan_en``, eight inputs that drive nothing and
+       31 outputs driven by constants)
+   * - constraints
+     - both modes read onto the delivered netlists and parasitics, flat, find
+       every name, leave no endpoint unconstrained, and meet timing
+     - ``func`` setup +22.5 ps at SS and hold +9.0 ps at FF, ``shift`` setup
+       +334.3 ps at SS and hold +5.5 ps at FF
+
+``make handoff-check-selftest`` damages one view at a time. The port check
+refused an abstract with ``cur_valid`` renamed, the same abstract with that pin
+moved 2 um along its edge, a timing view and a netlist with it renamed. The
+chip timing refused the renamed timing view and one with 300 ps more setup on
+``rec_valid``. The comparison of untimed pins refused a view without the arcs
+of ``rec_valid``, the constraints refused the renamed netlist, and the layout
+check refused a GDS whose lane was emptied.
+
+The following was not checked. The GDS is streamed by the hand-off stage from
+the same DEF and script as ``make gds-engine``, and was not compared with the
+file that sign-off judged. The TT view is written but not timed. The abstract
+was not routed to at a chip level, so pin access through the obstructions was
+not tried. The ``shift`` mode was timed only flat, since the timing views hold
+``func`` alone. The abstract and the pin order file are both written from the
+routed database, so their agreement does not show that the pins stand where
+the floorplan intended.
 
 Clock and phase
 ---------------
