@@ -1,4 +1,4 @@
-# hand-off views of the block, and the chip's trial of them
+# hand-off views
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -27,7 +27,7 @@ endef
 
 # The lanes are streamed here again, so that the views never wait on the
 # layout folders of either level.
-handoff-gds: finish-lane finish-engine
+handoff-gds: finish-lane finish-engine views-lane
 	@mkdir -p $(HANDOFF_WORK)
 	@$(STAGE) $(HANDOFF_WORK)/lane_gds.stamp --inputs flow/gds.py $(LANE_DIR)/final.def $(PLATFORM_STAMP) \
 		--outputs $(HANDOFF_WORK)/ibc_lane.gds -- \
