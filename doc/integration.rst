@@ -45,9 +45,9 @@ inputs changes. The stages are ``flow/handoff.mk`` and the scripts in
      - content
    * - layout
      - ``ibc_engine.gds``
-     - GDSII of the whole block, streamed from the routed DEF with the standard
-       cells and the four lanes merged in. The fakeram macros remain empty
-       cells, because the PDK has no layout for them.
+     - GDSII of the whole block as ``make gds-engine`` writes it for sign-off,
+       with the standard cells and the four lanes merged in. The fakeram macros
+       remain empty cells, because the PDK has no layout for them.
    * - abstract
      - ``ibc_engine.lef``
      - LEF macro of 450.144 by 209.52 um. Signal pins are on M4 (west, east)
@@ -123,7 +123,7 @@ not checked on the resets, as in the block's constraints. The budgets are in
 ``tests/cases/handoff/chip.func.sdc``.
 
 The figures are from the hand-off check run (``make handoff-check`` at commit
-``3ab3391``, logs in ``build/handoff_check/``).
+``1149d52``, logs in ``build/handoff_check/``).
 
 .. list-table::
    :header-rows: 1
@@ -151,12 +151,15 @@ The figures are from the hand-off check run (``make handoff-check`` at commit
        and hold
      - worst setup +44.3 ps (``rec_ready``), worst hold +43.0 ps (current
        pixels)
+   * - chip timing, TT
+     - the same with the typical view
+     - worst setup +147.7 ps, worst hold +27.6 ps
    * - chip timing, FF
      - the same with the fast view
      - worst setup +205.0 ps, worst hold +15.2 ps (reconstruction)
    * - untimed pins
-     - the pins without arcs in the SS and FF views are exactly the ports that
-       no path of the netlist reaches in ``func``
+     - the pins without arcs in each timing view are exactly the ports that no
+       path of the netlist reaches in ``func`` at SS
      - 41 pins (``test_mode``, ``scan_en``, eight inputs that drive nothing and
        31 outputs driven by constants)
    * - constraints
@@ -173,11 +176,8 @@ chip timing refused the renamed timing view and one with 300 ps more setup on
 of ``rec_valid``, the constraints refused the renamed netlist, and the layout
 check refused a GDS whose lane was emptied.
 
-The following was not checked. The GDS is streamed by the hand-off stage from
-the same DEF and script as ``make gds-engine``, and was not compared with the
-file that sign-off judged. The TT view is written but not timed. The abstract
-was not routed to at a chip level, so pin access through the obstructions was
-not tried. The ``shift`` mode was timed only flat, since the timing views hold
+The following was not checked. The abstract was not routed to at a chip
+level, so pin access through the obstructions was not tried. The ``shift`` mode was timed only flat, since the timing views hold
 ``func`` alone. The abstract and the pin order file are both written from the
 routed database, so their agreement does not show that the pins stand where
 the floorplan intended.
