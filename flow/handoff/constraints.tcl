@@ -29,7 +29,8 @@ foreach line $lines {
     }
     if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
         lassign [at_mean_arrival $clock] -> clock_name -> pin
-        lappend out "set $name {-clock $clock_name -reference_pin [get_full_name $pin]}"
+        lappend out "# the register nearest the mean arrival of $clock_name" \
+            "set $name {-clock $clock_name -reference_pin [get_full_name $pin]}"
         dict incr fired reference
         continue
     }
