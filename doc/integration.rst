@@ -123,7 +123,7 @@ not checked on the resets, as in the block's constraints. The budgets are in
 ``tests/cases/handoff/chip.func.sdc``.
 
 The figures are from the hand-off check run (``make handoff-check`` at commit
-``1149d52``, logs in ``build/handoff_check/``).
+``e570390``, logs in ``build/handoff_check/``).
 
 .. list-table::
    :header-rows: 1
