@@ -218,7 +218,7 @@ signoff: gds-lane views-lane gds-engine
 
 own-checks:
 	@status=0; \
-	for check in check-256x128 floorplan-check utilization vt-share flat-timing scan-shift-lane scan-shift-engine xprop route-report abstract-check equivalence-lane equivalence-engine; do \
+	for check in check-256x128 floorplan-check utilization vt-share flat-timing scan-shift-lane scan-shift-engine xprop route-report abstract-check handoff-check equivalence-lane equivalence-engine; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -435,6 +435,7 @@ ci: tool-check
 	$(MAKE) check-256x128 check-256x128-selftest
 	$(MAKE) floorplan-check floorplan-check-selftest
 	$(MAKE) equivalence-engine equivalence-selftest route-report route-report-selftest abstract-check abstract-check-selftest
+	$(MAKE) handoff-check handoff-check-selftest
 	$(MAKE) early-lane early-engine
 
 # The placed lane must have every endpoint constrained, every constraint
@@ -468,4 +469,4 @@ equivalence-lane-placed: scan-netlist-lane
 		"$(call equivalence,ibc_lane,$(SIM_DIR)/ibc_lane/place.v,$(LANE_DIR)/equivalence_placed,$(LANE_RTL),$(LANE_MACROS),$(LANE_DIR)/stages)"
 	@tail -3 $(LANE_DIR)/equivalence_placed.log
 
--include flow/handoff.mk
+include flow/handoff.mk
