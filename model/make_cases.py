@@ -298,7 +298,7 @@ def engine_exact_small(rng):
 def engine_edge_2160(rng):
     builder = PictureBuilder(rng, 128, 176, 2, screen_background(rng))
     mixed_picture(builder, copy_share=0.8, vectors=[(0, -64), (-16, -48)])
-    return builder, {"lambda": 12, "rounds": 34, "control": 0xF, "flags": 1}
+    return builder, {"lambda": 12, "rounds": 12, "control": 0xF, "flags": 1}
 
 
 def engine_row_offsets(rng):
@@ -341,7 +341,7 @@ def engine_flat(rng):
     builder = PictureBuilder(rng, 256, 128, 2, flat_background(rng))
     for lcu in range(builder.lcus):
         builder.predictors.append(predictor_set(rng, [(-64, 0), (0, -64)]))
-    return builder, {"lambda": 8, "rounds": 34, "control": 0xF, "flags": 1 | 2}
+    return builder, {"lambda": 8, "rounds": 12, "control": 0xF, "flags": 1 | 2}
 
 
 def engine_workload(rng):
@@ -356,10 +356,16 @@ def engine_enables(rng):
     return builder, {"lambda": 40, "rounds": 8, "control": 0x9, "flags": 1}
 
 
+def engine_no_pattern(rng):
+    builder = PictureBuilder(rng, 256, 128, 2, screen_background(rng))
+    mixed_picture(builder)
+    return builder, {"lambda": 16, "rounds": 8, "control": 0x7, "flags": 1}
+
+
 def engine_rounds_zero(rng):
     builder = PictureBuilder(rng, 256, 128, 2, screen_background(rng))
     mixed_picture(builder)
-    return builder, {"lambda": 24, "rounds": 0, "control": 0xF, "flags": 1}
+    return builder, {"lambda": 24, "rounds": 0, "control": 0x7, "flags": 1}
 
 
 class RepeatedPicture:
@@ -431,6 +437,7 @@ ENGINE_CASES = [
     ("enables", 206, engine_enables),
     ("rounds_zero", 207, engine_rounds_zero),
     ("surplus", 208, engine_surplus),
+    ("no_pattern", 209, engine_no_pattern),
 ]
 
 

@@ -15,7 +15,8 @@ from lane_model import check_lane_case, read_lane_case  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 LANE_CASES = ["basic", "ties", "lambda", "p8"]
-ENGINE_CASES = ["exact_small", "edge_2160", "row_offsets", "flat", "workload", "enables", "rounds_zero", "surplus"]
+ENGINE_CASES = ["exact_small", "edge_2160", "row_offsets", "flat", "workload", "enables", "rounds_zero", "surplus",
+                "no_pattern"]
 
 
 def bitwise_crc12(data):
@@ -304,7 +305,7 @@ def test_engine_cases_current():
 
 
 def test_engine_against_naive():
-    for name in ["exact_small", "edge_2160", "row_offsets", "enables", "rounds_zero", "surplus"]:
+    for name in ["exact_small", "edge_2160", "row_offsets", "enables", "rounds_zero", "surplus", "no_pattern"]:
         folder = CASES / "engine" / name
         meta = read_hex(folder / "meta.hex")
         words = NaiveEngine(meta).run(read_hex(folder / "cur.hex"), read_hex(folder / "rec.hex"))
