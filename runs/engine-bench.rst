@@ -33,8 +33,9 @@ word is compared with the model's. In the first cycle after the last beat of
 the surplus LCU it checks that the next header is offered and reads
 ``STATUS``, which must read 0 (busy). ``LCU_COUNT`` is read once the surplus
 LCU's words have left, and 3 at the end. Without the inserts of the surplus
-quadrants the model gives 43 other words in the second picture, so the run
-also shows that those inserts are made.
+quadrants the model gives 43 other words in the second picture, and the run
+fails with 43 errors against those words, so it also shows that the inserts
+are made.
 
 .. code-block:: text
 
