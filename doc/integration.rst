@@ -7,7 +7,9 @@ ports, listed in the interface specification. This document gives what the
 chip must provide around the block and what it receives. The views handed to
 the chip are listed under `Hand-off views`_.
 
-Measured figures are from the layout of RTL commit ``5c62b0f`` as signed off.
+Measured figures are from the layouts of RTL commit ``5c62b0f`` as signed off
+in the closing runs, with the top routed on the lane abstract of commit
+``5655752``.
 Each table names the run that made its figures:
 
 .. list-table::
@@ -16,9 +18,11 @@ Each table names the run that made its figures:
    * - run
      - what it is
    * - lane sign-off
-     - whole sign-off run of ``ibc_lane`` (``runs/lane-signoff.rst``)
+     - whole sign-off run of ``ibc_lane`` (run record *Closing runs of both
+       levels*)
    * - top sign-off
-     - whole sign-off run of ``ibc_engine`` (``runs/engine-signoff.rst``)
+     - whole sign-off run of ``ibc_engine`` (run record *Closing runs of both
+       levels*)
    * - flat timing
      - ``make flat-timing``, both levels timed as one netlist with their
        parasitics at the slow corner
@@ -225,16 +229,16 @@ chip's.
      - ``axi_clk``
      - source
    * - mean clock arrival at the port registers, SS
-     - 392.3 ps
-     - 341.9 ps
+     - 412.2 ps
+     - 346.7 ps
      - top sign-off
    * - the same at TT and FF
-     - 297.8 ps, 244.5 ps
-     - 248.4 ps, 195.9 ps
+     - 317.0 ps, 263.2 ps
+     - 252.0 ps, 198.7 ps
      - top sign-off
    * - port registers off that mean, SS (limit 5% of the period)
-     - 19.2 ps
-     - 0.7 ps
+     - 10.8 ps
+     - 1.1 ps
      - top sign-off
    * - latest flop or macro of either level, SS (limit 595 ps core, 714 ps AXI)
      - 434.8 ps
@@ -311,8 +315,8 @@ above). Insertion delay is not part of it.
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
 south edges (``flow/ibc_engine/settings.tcl``). With these budgets the worst
-setup slack in ``func`` is +22.4 ps at the slow corner (``rec_data[36]`` into
-its port register) and the worst hold slack +12.9 ps at the fast corner (top
+setup slack in ``func`` is +48.8 ps at the slow corner, on a path inside the
+dispatcher, and the worst hold slack +13.1 ps at the fast corner (top
 sign-off).
 
 Resets and start-up
@@ -352,7 +356,7 @@ The order is as follows:
    simulation ``cur_ready`` first rises in cycle 2,061.
 4. The first LCU after a core reset must be a picture start.
 
-The worst recovery slack of either reset at its synchronizers is +221.2 ps at
+The worst recovery slack of either reset at its synchronizers is +333.7 ps at
 the slow corner (top sign-off).
 
 Streams
@@ -516,8 +520,8 @@ its data. The reset synchronizers and the divider stay out of the chains.
      - 25,598 flops in all
      - both placement stages
 
-In ``shift`` the worst setup slack is +221.2 ps at the slow corner and the
-worst hold slack +12.7 ps at the fast corner (top sign-off). Capture, with
+In ``shift`` the worst setup slack is +333.7 ps at the slow corner and the
+worst hold slack +10.1 ps at the fast corner (top sign-off). Capture, with
 ``test_mode`` high and ``scan_en`` low, is not a constrained mode, and no run
 has timed it.
 

@@ -381,6 +381,28 @@ added or removed to move either figure.
      - 5,617
      - 17,000
 
+The requirements estimate about 110,000 instances as placed in the whole block.
+The final layouts hold the cells below, counted in the closing runs (run record
+*Closing runs of both levels*). Placed cells are the sign-off command's
+``placed_cells``, standard cells other than taps and fill, and the whole block
+counts the top once and each lane four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placed cells
+     - with taps, fill and macros
+   * - ``ibc_lane``
+     - 18,976
+     - 57,748
+   * - ``ibc_engine`` (own)
+     - 34,491
+     - 95,476
+   * - whole block
+     - 110,395, and 36 SRAM macros
+     - 326,464
+
 Floorplan
 ---------
 
@@ -401,9 +423,11 @@ Each final figure names its run:
    * - run
      - what it is
    * - lane sign-off
-     - whole sign-off run of ``ibc_lane`` (``runs/lane-signoff.rst``)
+     - whole sign-off run of ``ibc_lane`` (run record *Closing runs of both
+       levels*)
    * - top sign-off
-     - whole sign-off run of ``ibc_engine`` (``runs/engine-signoff.rst``)
+     - whole sign-off run of ``ibc_engine`` (run record *Closing runs of both
+       levels*)
    * - floorplan stage, clock tree stage
      - the stages of ``make gds-lane`` and ``make gds-engine`` that made the
        signed-off layouts
@@ -670,17 +694,17 @@ In the lane the tree reaches the 4,997 flops and eight banks from the corner
 pin in up to six levels (clock tree stage). At the top the trunk runs from the root buffer at the pin north-east
 through the band and east along the east-west channel to one leaf buffer at the
 channel crossing, which drives all four lane pins. In the routed top of the
-top sign-off its buffers stand at (4.4, 0), (63.5, 42.4), (105.4, 78.3) and
-(201.0, 100.7) um, and the leaf at (280.5, 102.3) um. The top's port registers
-see the clock at a mean of 392.3 ps for ``core_clk`` and 341.9 ps for
+top sign-off its buffers stand at (7.8, 0), (68.1, 63.7) and (138.6, 100.7)
+um, and the leaf at (278.9, 104.8) um. The top's port registers
+see the clock at a mean of 412.2 ps for ``core_clk`` and 346.7 ps for
 ``axi_clk`` at the slow corner (top sign-off), and the port budgets count from
 that mean.
 
 The tree builder clocks the divider as one more register, at the full
-insertion (454.0 ps), and the AXI tree would then add its own delay behind it.
+insertion (458.4 ps), and the AXI tree would then add its own delay behind it.
 The flow therefore moves the divider's clock pin up to the tree net whose
 arrival puts the AXI registers level with the rest of the block. In the clock
-tree stage this was the root net, at 36.5 ps against a target of 102.1 ps.
+tree stage this was the root net, at 39.1 ps against a target of 115.3 ps.
 ``clk_phase`` loads only the divider, so its window is given against ``clk`` at
 the pin (integration notes, section Clock and phase). Its path is part of the
 sign-off slack check, which passes, but no run reports the slack of that path
