@@ -130,3 +130,58 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 94,314 um2
      - README, ``runs/signoff.csv`` (record check passed)
+   * - routing check only, pin wiring in the lane abstract
+     - top
+     - ``5c62b0f``
+     - routing OPEN
+     - 
+     - 
+     - 
+     - 0
+     - 2 sign-off markers
+     - 94,314 um2
+     - ``lane-abstract.rst``
+   * - routing check only, obstructions within pins dropped
+     - top
+     - ``5c62b0f``
+     - routing PASS
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 94,314 um2
+     - ``lane-abstract.rst``
+   * - sign-off on the new abstract, before the record
+     - top
+     - ``5c62b0f``
+     - GDS, SIGNOFF FAIL (record only)
+     - +48.8 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - ``closing.rst``
+   * - closing sign-off, ``--record``
+     - top
+     - ``5c62b0f``
+     - GDS, SIGNOFF PASS
+     - +48.8 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - ``closing.rst``
+   * - closing sign-off, ``--record``
+     - lane
+     - ``5c62b0f``
+     - GDS, SIGNOFF PASS
+     - +26.4 ps
+     - 0
+     - +11.8 ps
+     - 0
+     - 0
+     - 16,225 um2
+     - ``closing.rst``
