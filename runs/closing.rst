@@ -157,7 +157,70 @@ The requirements estimate about 110,000 instances as placed, and the block
 holds 110,395 placed cells and 36 SRAM macros. The count was not steered: no
 cell was added or function cut to move it.
 
-Not run or not checked here: ``make signoff`` from a clean clone, which the
-README records separately; the fakeram macros' insides (typical views, no
-layout); devices in LVS, for which ASAP7 has no deck; and the DRC deck on the
+Clean clone, hand-off and release
+---------------------------------
+
+Commit ``283f7d9`` was cloned afresh, with an empty ``HOME`` and an empty
+``build/``, and three steps ran in order on 15 cores. It is release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make signoff`` (``SIGNOFF_JOBS=10``)
+     - 57 min
+     - exit 2: ``ibc_lane`` and ``ibc_engine`` ``SIGNOFF PASS`` with both
+       ``record`` checks matched, one own check failed (flat timing)
+   * - ``make handoff``
+     - 18 s
+     - exit 0, every view written (the layouts were already built)
+   * - ``signoff run signoff/ibc_lane.toml --release``
+     - 11 min
+     - exit 0, ``SIGNOFF PASS``
+   * - ``signoff run signoff/ibc_engine.toml --release``
+     - 26 min
+     - exit 0, ``SIGNOFF PASS``
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS ibc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ibc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FAIL hold/shift/FF: worst hold slack -1.0 ps
+   handoff-check: every check passed
+
+Every other own check of ``make signoff`` passed: the 256x128 check, both
+floorplan checks, utilization, SLVT share (6.2% lane, 7.8% top, 6.7% whole
+block), the other three flat runs, the scan shift through all 4 and all 20
+chains, the reset simulation, the router's final count, the abstract check,
+the hand-off check and both equivalence proofs.
+
+The flat miss is on input ``axi_wdata[21]`` into
+``u_registers.cfg_height[5]`` in ``shift`` at FF, the path that the top's own
+sign-off passes at +10.1 ps. The constraints count the input delay from
+``at_mean_arrival scan_clk``. In the flat netlist that mean takes in the
+lanes' flops as well and reads 231.5 ps against 244.5 ps at the top alone,
+while the capture flop, clocked through the shift clock mux, sees its edge at
+278.3 ps. It stands in the pending list. A delay cell at that input by ECO, or
+a flat input reference equal to sign-off's, is the next step.
+
+.. code-block:: text
+
+   FAIL hold/shift/FF: worst hold slack -1.0 ps
+   Startpoint: axi_wdata[21] (input port clocked by scan_clk)
+   Endpoint: u_registers.cfg_height[5]$_SDFFE_PP1P_
+      0.0  231.5 ^ input external delay
+      1.2  278.3 ^ u_registers.cfg_height[5]$_SDFFE_PP1P_/CLK (SDFHx1_ASAP7_75t_R)
+           -1.0   slack (VIOLATED)
+
+Flat figures of that run at SS in ``func``: setup +22.1 ps, hold +11.6 ps at
+FF, insertion 443.1 ps (``core_clk``) and 367.1 ps (``axi_clk``), skew
+21.2 ps and 2.5 ps. ``.ci/run`` from another clean clone of the same commit
+passed in 37 minutes, while the steps above ran beside it.
+
+Not run or not checked here: the fakeram macros' insides (typical views, no
+layout), devices in LVS, for which ASAP7 has no deck, and the DRC deck on the
 top's other windows (it ran on 194 of 966).
