@@ -16,6 +16,18 @@ read_spef $results/eco.spef
 
 run_hook eco
 
+# input hold against the whole block's reference
+# The SDC counts input delays from the mean clock arrival at the port
+# registers. At a level whose partitions are abstracts, that mean covers the
+# level's own registers only; over the whole block, with the partitions' flops
+# counted, it can lie earlier. Where the settings give eco_input_hold_offset,
+# the repair lets inputs change that long before the SDC's reference. It is a
+# repair target only: sign-off reads the SDC unchanged.
+if {[info exists eco_input_hold_offset]} {
+    set_input_delay {*}$::outside -min [expr {-$eco_input_hold_offset}] $::data_inputs
+    puts "eco: inputs may change [format %.1f $eco_input_hold_offset] ps before the SDC's reference"
+}
+
 # hold in shift
 # The earlier stages repair with the functional clocks. In shift the divided
 # domain takes clk through the mux instead of the divider, so its registers

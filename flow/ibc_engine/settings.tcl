@@ -54,3 +54,7 @@ set clock_divider_clocks {core_clk axi_clk}
 set setup_margin 10
 set hold_margin 15
 set eco_hold_margin 5
+# In shift at FF, flat timing puts the mean arrival at the port registers
+# 13 ps before the top's own (the lanes' flops counted), so the top's inputs
+# are repaired against a reference 15 ps earlier.
+set eco_input_hold_offset 15
