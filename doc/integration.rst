@@ -8,8 +8,7 @@ chip must provide around the block and what it receives. The views handed to
 the chip are listed under `Hand-off views`_.
 
 Measured figures are from the layouts of RTL commit ``5c62b0f`` as signed off
-in the closing runs, with the top routed on the lane abstract of commit
-``5655752``.
+in the runs of release 1.1 (layouts of commit ``d23cd7c``).
 Each table names the run that made its figures:
 
 .. list-table::
@@ -18,11 +17,9 @@ Each table names the run that made its figures:
    * - run
      - what it is
    * - lane sign-off
-     - whole sign-off run of ``ibc_lane`` (run record *Closing runs of both
-       levels*)
+     - whole sign-off run of ``ibc_lane`` (run record *Flat hold in shift: input repair against the whole block's reference*)
    * - top sign-off
-     - whole sign-off run of ``ibc_engine`` (run record *Closing runs of both
-       levels*)
+     - whole sign-off run of ``ibc_engine`` (run record *Flat hold in shift: input repair against the whole block's reference*)
    * - flat timing
      - ``make flat-timing``, both levels timed as one netlist with their
        parasitics at the slow corner
@@ -126,8 +123,8 @@ not checked on the resets, as in the block's constraints. The budgets are in
 ``tests/cases/handoff/budgets.txt`` and the chip's constraints in
 ``tests/cases/handoff/chip.func.sdc``.
 
-The figures are from the hand-off check run (``make handoff-check`` at commit
-``e570390``, logs in ``build/handoff_check/``).
+The figures are from the hand-off check run (``make handoff-check`` on the
+layouts of commit ``d23cd7c``, logs in ``build/handoff_check/``).
 
 .. list-table::
    :header-rows: 1
@@ -153,14 +150,14 @@ The figures are from the hand-off check run (``make handoff-check`` at commit
      - the chip netlist links to the abstract and the slow view, every port
        bit has a timing port, and every register on a timed pin meets setup
        and hold
-     - worst setup +44.3 ps (``rec_ready``), worst hold +43.0 ps (current
+     - worst setup +44.3 ps (``rec_ready``), worst hold +54.4 ps (current
        pixels)
    * - chip timing, TT
      - the same with the typical view
-     - worst setup +147.7 ps, worst hold +27.6 ps
+     - worst setup +146.5 ps, worst hold +34.0 ps
    * - chip timing, FF
      - the same with the fast view
-     - worst setup +205.0 ps, worst hold +15.2 ps (reconstruction)
+     - worst setup +205.0 ps, worst hold +21.6 ps (current pixels)
    * - untimed pins
      - the pins without arcs in each timing view are exactly the ports that no
        path of the netlist reaches in ``func`` at SS
@@ -169,8 +166,8 @@ The figures are from the hand-off check run (``make handoff-check`` at commit
    * - constraints
      - both modes read onto the delivered netlists and parasitics, flat, find
        every name, leave no endpoint unconstrained, and meet timing
-     - ``func`` setup +22.5 ps at SS and hold +9.0 ps at FF, ``shift`` setup
-       +334.3 ps at SS and hold +5.5 ps at FF
+     - ``func`` setup +22.5 ps at SS and hold +11.6 ps at FF, ``shift`` setup
+       +334.3 ps at SS and hold +11.6 ps at FF
 
 ``make handoff-check-selftest`` damages one view at a time. The port check
 refused an abstract with ``cur_valid`` renamed, the same abstract with that pin
@@ -230,32 +227,31 @@ chip's.
      - source
    * - mean clock arrival at the port registers, SS
      - 412.2 ps
-     - 346.7 ps
+     - 346.9 ps
      - top sign-off
    * - the same at TT and FF
      - 317.0 ps, 263.2 ps
-     - 252.0 ps, 198.7 ps
+     - 252.1 ps, 198.8 ps
      - top sign-off
    * - port registers off that mean, SS (limit 5% of the period)
      - 10.8 ps
      - 1.1 ps
      - top sign-off
    * - latest flop or macro of either level, SS (limit 595 ps core, 714 ps AXI)
-     - 434.8 ps
-     - 365.9 ps
+     - 443.2 ps
+     - 367.3 ps
      - flat timing
    * - skew across both levels, SS (limit 100 ps)
-     - 26.8 ps
-     - 1.8 ps
+     - 21.2 ps
+     - 2.5 ps
      - flat timing
 
 The AXI ports are timed against the block's ``axi_clk``, which rises on the
 core edge after each cycle in which ``clk_phase`` is high. They are therefore in
 phase with the chip's AXI clock as long as ``clk_phase`` meets its window. The
 path from ``clk_phase`` to the divider is part of the sign-off slack check,
-which passes, but no run reports its slack alone. The top sign-off ran before
-the locked limits gave the window against the pin, so its ``sdc`` check read the
-window against the mean register arrival and left that item open.
+which passes, but no run reports its slack alone. The top sign-off's ``sdc``
+check holds the ``clk_phase`` window against the pin, and passes.
 
 Port budgets
 ------------
@@ -520,8 +516,11 @@ its data. The reset synchronizers and the divider stay out of the chains.
      - 25,598 flops in all
      - both placement stages
 
-In ``shift`` the worst setup slack is +333.7 ps at the slow corner and the
-worst hold slack +10.1 ps at the fast corner (top sign-off). Capture, with
+In ``shift`` the worst setup slack is +3,305.2 ps at the slow corner
+(``scan_in[2]`` into a chain) and the worst hold slack +13.1 ps at the fast
+corner (a scan link in the hash unit), with the worst input at +21.4 ps (top
+sign-off). Flat timing reads +11.6 ps in ``shift`` at the fast corner, at a
+lane's scan link, and +13.3 ps at the worst input. Capture, with
 ``test_mode`` high and ``scan_en`` low, is not a constrained mode, and no run
 has timed it.
 

@@ -382,8 +382,8 @@ added or removed to move either figure.
      - 17,000
 
 The requirements estimate about 110,000 instances as placed in the whole block.
-The final layouts hold the cells below, counted in the closing runs (run record
-*Closing runs of both levels*). Placed cells are the sign-off command's
+The final layouts hold the cells below, counted in the runs of release 1.1 (run
+record *Flat hold in shift: input repair against the whole block's reference*). Placed cells are the sign-off command's
 ``placed_cells``, standard cells other than taps and fill, and the whole block
 counts the top once and each lane four times.
 
@@ -397,11 +397,11 @@ counts the top once and each lane four times.
      - 18,976
      - 57,748
    * - ``ibc_engine`` (own)
-     - 34,491
-     - 95,476
+     - 34,755
+     - 95,594
    * - whole block
-     - 110,395, and 36 SRAM macros
-     - 326,464
+     - 110,659, and 36 SRAM macros
+     - 326,582
 
 Floorplan
 ---------
@@ -423,11 +423,9 @@ Each final figure names its run:
    * - run
      - what it is
    * - lane sign-off
-     - whole sign-off run of ``ibc_lane`` (run record *Closing runs of both
-       levels*)
+     - whole sign-off run of ``ibc_lane`` (run record *Flat hold in shift: input repair against the whole block's reference*)
    * - top sign-off
-     - whole sign-off run of ``ibc_engine`` (run record *Closing runs of both
-       levels*)
+     - whole sign-off run of ``ibc_engine`` (run record *Flat hold in shift: input repair against the whole block's reference*)
    * - floorplan stage, clock tree stage
      - the stages of ``make gds-lane`` and ``make gds-engine`` that made the
        signed-off layouts
@@ -673,22 +671,22 @@ unassigned.
      - its own tree, 214.5 ps mean at the slow corner (lane sign-off)
      - 595 - 214.5 = 380.5 ps to the lane pins, which the tree reached at
        214.4 ps (clock tree stage)
-     - 434.8 ps at the latest flop or macro (flat timing)
+     - 443.2 ps at the latest flop or macro (flat timing)
    * - ``axi_clk`` insertion
      - 714 ps
      - none, the lanes have no AXI clock
      - all
-     - 365.9 ps (flat timing)
+     - 367.3 ps (flat timing)
    * - ``core_clk`` skew
      - 100 ps
      - 25 ps target, 15.2 ps (lane sign-off)
      - 25 ps target
-     - 26.8 ps (flat timing)
+     - 21.2 ps (flat timing)
    * - ``axi_clk`` skew
      - 100 ps
      - none
      - all
-     - 1.8 ps (flat timing)
+     - 2.5 ps (flat timing)
 
 In the lane the tree reaches the 4,997 flops and eight banks from the corner
 pin in up to six levels (clock tree stage). At the top the trunk runs from the root buffer at the pin north-east
@@ -696,7 +694,7 @@ through the band and east along the east-west channel to one leaf buffer at the
 channel crossing, which drives all four lane pins. In the routed top of the
 top sign-off its buffers stand at (7.8, 0), (68.1, 63.7) and (138.6, 100.7)
 um, and the leaf at (278.9, 104.8) um. The top's port registers
-see the clock at a mean of 412.2 ps for ``core_clk`` and 346.7 ps for
+see the clock at a mean of 412.2 ps for ``core_clk`` and 346.9 ps for
 ``axi_clk`` at the slow corner (top sign-off), and the port budgets count from
 that mean.
 

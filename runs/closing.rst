@@ -1,6 +1,10 @@
 Closing runs of both levels
 ===========================
 
+These are the runs of release 1.0. The top's ECO stage changed after them, and
+the layouts of release 1.1 are recorded in the run record *Flat hold in shift:
+input repair against the whole block's reference*.
+
 The top was placed and routed again on the trimmed lane abstract (see the run
 record *Lane abstract and the end-of-line markers*), and both levels then had
 a whole sign-off run with ``--record`` on the layouts of commit ``5655752``

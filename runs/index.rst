@@ -19,7 +19,7 @@ detailed router's violations; the sign-off deck's result is in the record.
      - overflow
      - DRC
      - die area
-     - record
+     - run record
    * - first placement
      - top
      - ``fe7cf02``
@@ -30,7 +30,7 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 461 edges
      - 
      - 93,228 um2
-     - ``placement-timing.rst``
+     - *Top placement at 909 ps: long paths fixed in the RTL*
    * - first placement
      - lane
      - ``d377486``
@@ -41,7 +41,7 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 
      - 16,225 um2
-     - ``placement-timing.rst``
+     - *Top placement at 909 ps: long paths fixed in the RTL*
    * - placement after RTL fixes
      - top
      - ``5c62b0f``
@@ -52,7 +52,7 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 
      - 
      - 94,314 um2
-     - ``placement-timing.rst``
+     - *Top placement at 909 ps: long paths fixed in the RTL*
    * - placement after RTL fixes
      - lane
      - ``5c62b0f``
@@ -63,7 +63,7 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 
      - 16,225 um2
-     - ``placement-timing.rst``
+     - *Top placement at 909 ps: long paths fixed in the RTL*
    * - sign-off
      - lane
      - ``5c62b0f``
@@ -74,7 +74,7 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 0
      - 16,225 um2
-     - ``lane-signoff.rst``
+     - *Lane to GDS and its first whole sign-off run*
    * - sign-off, exact queue reference in the bench
      - lane
      - ``5c62b0f``
@@ -85,7 +85,7 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 0
      - 16,225 um2
-     - ``lane-signoff.rst``
+     - *Lane to GDS and its first whole sign-off run*
    * - sign-off, lanes loaded
      - top
      - ``5c62b0f``
@@ -96,7 +96,7 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 0
      - 94,314 um2
-     - ``engine-signoff.rst``
+     - *Top to GDS, and the drop once the lanes carry their load*
    * - sign-off, denser M8 and M9
      - top
      - ``5c62b0f``
@@ -107,7 +107,7 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 0 (2 sign-off markers)
      - 94,314 um2
-     - ``engine-signoff.rst``
+     - *Top to GDS, and the drop once the lanes carry their load*
    * - sign-off, open items listed
      - top
      - ``5c62b0f``
@@ -118,7 +118,7 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 0 (2 sign-off markers)
      - 94,314 um2
-     - ``engine-signoff.rst``
+     - *Top to GDS, and the drop once the lanes carry their load*
    * - ``make signoff`` from a clean clone
      - both
      - ``5c62b0f``
@@ -140,7 +140,7 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 2 sign-off markers
      - 94,314 um2
-     - ``lane-abstract.rst``
+     - *Lane abstract and the end-of-line markers*
    * - routing check only, obstructions within pins dropped
      - top
      - ``5c62b0f``
@@ -151,7 +151,7 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 0
      - 94,314 um2
-     - ``lane-abstract.rst``
+     - *Lane abstract and the end-of-line markers*
    * - sign-off on the new abstract, before the record
      - top
      - ``5c62b0f``
@@ -162,7 +162,7 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 0
      - 94,314 um2
-     - ``closing.rst``
+     - *Closing runs of both levels*
    * - closing sign-off, ``--record``
      - top
      - ``5c62b0f``
@@ -173,7 +173,7 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 0
      - 94,314 um2
-     - ``closing.rst``
+     - *Closing runs of both levels*
    * - closing sign-off, ``--record``
      - lane
      - ``5c62b0f``
@@ -184,4 +184,37 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 0
      - 16,225 um2
-     - ``closing.rst``
+     - *Closing runs of both levels*
+   * - ECO with the input offset, trial on a copy of the routed top
+     - top
+     - ``5c62b0f``
+     - ECO and finish
+     - +38.2 ps
+     - 0
+     - +13.9 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - *Flat hold in shift: input repair against the whole block's reference*
+   * - sign-off after the ECO change, ``--record``
+     - top
+     - ``5c62b0f``
+     - GDS, SIGNOFF PASS
+     - +48.8 ps
+     - 0
+     - +13.1 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - *Flat hold in shift: input repair against the whole block's reference*
+   * - sign-off after the ECO change, ``--record``
+     - lane
+     - ``5c62b0f``
+     - GDS, SIGNOFF PASS
+     - +26.4 ps
+     - 0
+     - +11.8 ps
+     - 0
+     - 0
+     - 16,225 um2
+     - *Flat hold in shift: input repair against the whole block's reference*
