@@ -265,7 +265,7 @@ Costs
 
 For a candidate at picture position (X, Y) and the block at (Bx, By), the block
 vector is (dx, dy) = (X - Bx, Y - By). Its estimated bits are
-vbits = eg(|dx|) + eg(|dy|), where eg(v) = 2 floor(log2(v + 1)) + 1 is the
+``vbits = eg(|dx|) + eg(|dy|)``, where eg(v) = 2 floor(log2(v + 1)) + 1 is the
 length of a zero-order Exp-Golomb code. The dispatcher sends vbits with each
 candidate.
 

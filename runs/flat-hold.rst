@@ -192,3 +192,61 @@ top once and each lane four times.
 
 The 264 new cells are the ECO's extra hold buffers. The requirements estimate
 about 110,000 instances as placed.
+
+Clean clone
+-----------
+
+Commit ``339a799``, which holds the flow of ``d23cd7c`` and the records above,
+was cloned afresh, with an empty ``HOME`` and an empty ``build/``, and
+``make signoff`` ran on 15 cores (``SIGNOFF_JOBS=10``). It exited 0 in 51
+minutes. Both rebuilt final DEFs and netlists are the same as those of the
+whole runs above.
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS ibc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ibc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS slvt/block (4 lanes): 6.7% of 110659 cells (RVT 92633, LVT 10621, SLVT 7405), allowed 32%
+   PASS hold/shift/FF: worst hold slack 11.6 ps
+   handoff-check: every check passed
+
+Every own check of ``make signoff`` passed: the 256x128 check, both floorplan
+checks, utilization (lane 53.0%, top 53.4%), SLVT share (6.2% lane, 7.7% top,
+6.7% whole block), the four flat runs as listed above, the scan shift through
+all 4 and all 20 chains, the reset simulation of RTL, synthesized and placed
+netlists, the router's final count (0 at both levels and after the ECO), the
+abstract check, the hand-off check and both equivalence proofs.
+
+Then ``make handoff`` (14 s, exit 0, every view written, the layouts being
+built) and ``signoff run --release`` at each level, each with its own
+``--out``, ran in the same clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make signoff`` (``SIGNOFF_JOBS=10``)
+     - 51 min
+     - exit 0, both levels ``SIGNOFF PASS``, every own check passed
+   * - ``make handoff``
+     - 14 s
+     - exit 0
+   * - ``signoff run signoff/ibc_lane.toml --release``
+     - 13 min
+     - exit 0, ``SIGNOFF PASS``
+   * - ``signoff run signoff/ibc_engine.toml --release``
+     - 26 min
+     - exit 0, ``SIGNOFF PASS``
+
+.. code-block:: text
+
+   SIGNOFF PASS ibc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ibc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Commit ``339a799`` is release 1.1. Not run or not checked here: the fakeram
+macros' insides (typical views, no layout), devices in LVS, for which ASAP7 has
+no deck, and the DRC deck on the top's other windows (it ran on 194 of 966).

@@ -218,3 +218,25 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 16,225 um2
      - *Flat hold in shift: input repair against the whole block's reference*
+   * - ``make signoff`` from a clean clone of ``283f7d9`` (release 1.0)
+     - both
+     - ``5c62b0f``
+     - GDS, both SIGNOFF PASS, flat ``shift`` hold -1.0 ps (own check failed)
+     - +22.1 ps (flat)
+     - 0
+     - -1.0 ps (flat)
+     - 0
+     - 0
+     - 94,314 um2
+     - *Closing runs of both levels*
+   * - ``make signoff`` from a clean clone of ``339a799`` (release 1.1)
+     - both
+     - ``5c62b0f``
+     - GDS, both SIGNOFF PASS, every own check passed
+     - +22.1 ps (flat)
+     - 0
+     - +11.6 ps (flat)
+     - 0
+     - 0
+     - 94,314 um2
+     - *Flat hold in shift: input repair against the whole block's reference*
