@@ -132,6 +132,29 @@ other. The lane's figures in ``runs/signoff.csv`` came out unchanged (setup
      - 34,491
      - 34,755
 
+The worst setup paths are those of release 1.0 (run record *Closing runs of
+both levels*, section Worst paths): ``core_clk`` +48.8 ps from
+``u_dispatcher.ring[2]`` to ``u_dispatcher.held_y[17]``, ``axi_clk`` +183.3 ps
+into ``u_registers.axi_rdata[0]``. The top's worst hold path is now a scan link
+in ``core_clk``, the same at FF in both modes:
+
+.. code-block:: text
+
+   Startpoint: u_hash.u_recon_generator.staged_run[3][8]$_DFFE_PP_
+   Endpoint: u_hash.u_recon_generator.staged_run[3][2]$_DFFE_PP_
+      0.2465 ^ u_hash.u_recon_generator.staged_run[3][8]$_DFFE_PP_/CLK    (behind clockgate$_545)
+      0.2830 v u_hash.u_recon_generator.staged_run[3][2]$_DFFE_PP_/SI     (QN straight to SI)
+      0.2830 ^ u_hash.u_recon_generator.staged_run[3][2]$_DFFE_PP_/CLK    (behind clockgate$_544)
+     -0.0299   clock reconvergence pessimism
+      0.0131   slack (MET)
+
+What limits it is clock arrival: the two registers sit behind different clock
+gates on different leaves, and the capture edge comes 36.5 ps after the launch
+edge (29.9 ps of it shared and credited back). The link has no cell, and the
+ECO left it alone since it passed its 5 ps margin. If margin were needed, a
+larger ``eco_hold_margin`` would put a hold buffer on such links; they carry no
+functional path.
+
 Flat timing on the same layouts (``make flat-timing``'s script, four runs):
 
 .. code-block:: text
