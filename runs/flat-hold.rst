@@ -21,8 +21,9 @@ covers the top's registers only: its reference pin
 netlist the lanes' flops count too, and the reference stands at 231.5 ps, 13 ps
 earlier, so every input path of the top loses 13 ps there.
 
-The worst flat endpoints in ``shift`` at FF before the change (flat timing with
-``report_checks -path_delay min``, on the layouts of release 1.0):
+The worst flat endpoints in ``shift`` at FF before the change (a probe: the
+flat timing script with one ``report_checks -path_delay min`` added, not kept in
+the repository, on the layouts of release 1.0):
 
 .. code-block:: text
 
