@@ -171,7 +171,7 @@ Flat timing on the same layouts (``make flat-timing``'s script, four runs):
    PASS hold/shift/SS: worst hold slack 30.5 ps
    PASS setup/shift/SS: worst setup slack 318.1 ps, total 0.0 ps
 
-The worst flat input path in ``shift`` at FF is now ``cur_data[83]`` to
+By the same probe, the worst flat input path in ``shift`` at FF is now ``cur_data[83]`` to
 ``u_cur_buffer.write_low[83]`` at +13.3 ps, and the path that failed,
 ``axi_wdata[21]`` to ``u_registers.cfg_height[5]``, reads +25.8 ps with two
 more hold buffers. If more margin were needed, the next step would be to clock
