@@ -271,6 +271,9 @@ built) and ``signoff run --release`` at each level, each with its own
    SIGNOFF PASS ibc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS ibc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+After these steps, ``.ci/run`` from another clean clone of commit ``339a799``,
+with an empty ``HOME``, exited 0 in 31 minutes.
+
 Commit ``339a799`` is release 1.1. Not run or not checked here: the fakeram
 macros' insides (typical views, no layout), devices in LVS, for which ASAP7 has
 no deck, and the DRC deck on the top's other windows (it ran on 194 of 966).
