@@ -51,6 +51,7 @@ foreach module [split [string trim $::env(SYNTH_KEEP_MODULES)]] {
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 
 set ::sdc_without_drivers 0
+set ::core_period $::env(CORE_PERIOD)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages

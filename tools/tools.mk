@@ -2,9 +2,9 @@ SYNTH_THREADS ?= 8
 LAYOUT_THREADS ?= 8
 SYNTH_EFFORT ?= medium
 
-# synthesize: top, netlist, sdc, sources, macros, black boxes, parameters, kept modules
+# synthesize: top, netlist, sdc, sources, macros, black boxes, parameters, kept modules, extra views
 synthesize = mkdir -p $(dir $(2)) && \
-	env SYNTH_TOP='$(1)' SYNTH_NETLIST='$(2)' SYNTH_OUT_DIR='$(dir $(2))' SYNTH_SDC='$(3)' \
+	env CORE_PERIOD='$(CORE_PERIOD)' SYNTH_TOP='$(1)' SYNTH_NETLIST='$(2)' SYNTH_OUT_DIR='$(dir $(2))' SYNTH_SDC='$(3)' \
 	SYNTH_FILES='$(4)' SYNTH_MACROS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_PARAMETERS='$(7)' \
 	SYNTH_KEEP_MODULES='$(8)' SYNTH_EXTRA_LIBS='$(9)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
 	SYNTH_THREADS='$(SYNTH_THREADS)' PLATFORM_DIR='$(PLATFORM_DIR)' \
@@ -12,7 +12,7 @@ synthesize = mkdir -p $(dir $(2)) && \
 	|| (tail -30 $(dir $(2))synth.log; exit 1)
 
 # layout: stage script, log, then the stage's environment
-layout = env $(3) FLOW_HOOKS=tools/hooks PLATFORM_DIR='$(PLATFORM_DIR)' \
+layout = env CORE_PERIOD='$(CORE_PERIOD)' $(3) FLOW_HOOKS=tools/hooks PLATFORM_DIR='$(PLATFORM_DIR)' \
 	laypnr -exit -no_splash -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 \
 	|| (tail -30 $(2); exit 1)
 
