@@ -1,7 +1,11 @@
 set_units -time ps -capacitance fF
 
 # core_clk
-create_clock -name core_clk -period 909 [get_ports clk]
+# 909 ps unless the configuration of a faster grade sets core_period
+if {![info exists ::core_period]} {
+    set ::core_period 909
+}
+create_clock -name core_clk -period $::core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -87,10 +91,10 @@ set_false_path -setup -to [get_ports scan_out*]
 # Both resets are asynchronous at the ports and only reach their two-stage
 # synchronizers. A bound of one core cycle keeps the wire short, and hold is
 # not checked because the synchronizer absorbs the release.
-set_max_delay -ignore_clock_latency 909 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $::core_period -from [get_ports core_rst_n]
 # asynchronous release, see above
 set_false_path -hold -from [get_ports core_rst_n]
 # asynchronous AXI reset, bounded as the core reset
-set_max_delay -ignore_clock_latency 909 -from [get_ports axi_rst_n]
+set_max_delay -ignore_clock_latency $::core_period -from [get_ports axi_rst_n]
 # asynchronous release, see above
 set_false_path -hold -from [get_ports axi_rst_n]

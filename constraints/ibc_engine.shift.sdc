@@ -1,6 +1,10 @@
 set_units -time ps -capacitance fF
 
 # scan_clk
+# one core period bounds the reset wires, as in func
+if {![info exists ::core_period]} {
+    set ::core_period 909
+}
 create_clock -name scan_clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
@@ -49,10 +53,10 @@ set_input_delay -clock scan_clk -min 50 [get_ports clk_phase]
 # The tester holds both resets steady while it shifts. They stay bounded as in
 # functional mode, and hold is not checked because the synchronizers absorb
 # the release.
-set_max_delay -ignore_clock_latency 909 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $::core_period -from [get_ports core_rst_n]
 # asynchronous release, see above
 set_false_path -hold -from [get_ports core_rst_n]
 # asynchronous AXI reset, bounded as the core reset
-set_max_delay -ignore_clock_latency 909 -from [get_ports axi_rst_n]
+set_max_delay -ignore_clock_latency $::core_period -from [get_ports axi_rst_n]
 # asynchronous release, see above
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -1,7 +1,11 @@
 set_units -time ps -capacitance fF
 
 # core_clk
-create_clock -name core_clk -period 909 [get_ports clk]
+# 909 ps unless the configuration of a faster grade sets core_period
+if {![info exists ::core_period]} {
+    set ::core_period 909
+}
+create_clock -name core_clk -period $::core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -35,8 +39,9 @@ set_load 10 [all_outputs]
 # top interface
 # Every lane input is launched by a top register beside the 12 um channel and
 # every output is captured by one, with at most a wire and a repeater between.
-# Each side of the boundary therefore gets 40% of the period (364 ps), counted
-# from the mean clock arrival, which leaves the lane its own share for logic.
+# Each side of the boundary therefore gets 364 ps, 40% of the 1.1 GHz period,
+# counted from the mean clock arrival. That wire does not get faster with the
+# clock, so the 1.2 GHz grade keeps the same delay and the lane absorbs the rest.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 364 $data_inputs

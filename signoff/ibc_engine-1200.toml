@@ -1,0 +1,20 @@
+include = ["signoff/ibc_engine-1200.limits.toml", "signoff/ibc_engine.shared.toml"]
+design = "designs/ibc_engine-1200.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ibc_engine.func.sdc"]
+vars = { core_period = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ibc_engine.shift.sdc"]
+vars = { core_period = "833" }
+
+# the lane's run at the same grade gives its power and drop
+[[macro]]
+name = "ibc_lane"
+lef = "build/ibc_lane/ibc_lane.lef"
+gds = "build/ibc_lane/final.gds"
+lib = { slow = "build/ibc_lane/ibc_lane_SS.lib", typical = "build/ibc_lane/ibc_lane_TT.lib", fast = "build/ibc_lane/ibc_lane_FF.lib" }
+report = "build/signoff/ibc_lane-1200/report.json"
