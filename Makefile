@@ -17,6 +17,10 @@ ENGINE_RTL ?= $(call rtl_list,$(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv rtl/
 LANE_DIR ?= $(BUILD)/ibc_lane
 ENGINE_DIR ?= $(BUILD)/ibc_engine
 SIGNOFF_JOBS ?= 8
+
+# Both levels are laid out at the 1.2 GHz grade, which leaves the 1.1 GHz grade
+# its margin on the same layouts.
+CORE_PERIOD := 833
 LANE_MACROS := fakeram_256x64
 ENGINE_MACROS := fakeram7_256x256 fakeram7_2048x39
 
@@ -209,21 +213,29 @@ floorplan-check-selftest: place-lane
 
 # own checks of the routed block
 
+# each top reads the lane run of its own grade
+SIGNOFF_CONFIGS := ibc_lane ibc_lane-1200 ibc_engine ibc_engine-1200
+
 signoff: gds-lane views-lane gds-engine
 	@status=0; \
-	signoff run signoff/ibc_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/ibc_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 own-checks:
 	@status=0; \
-	for check in check-256x128 floorplan-check utilization vt-share flat-timing scan-shift-lane scan-shift-engine xprop route-report abstract-check handoff-check equivalence-lane equivalence-engine; do \
+	for check in check-256x128 floorplan-check utilization vt-share flat-timing flat-timing-selftest scan-shift-lane scan-shift-engine \
+		xprop route-report route-report-selftest abstract-check abstract-check-selftest handoff-check handoff-check-selftest \
+		equivalence-lane equivalence-engine equivalence-selftest; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+# core periods of the 1.1 and 1.2 GHz grades
+FLAT_PERIODS := 909 833
 
 # flat_timing: run (mode-corner), log, further environment
 define flat_timing
@@ -233,8 +245,9 @@ endef
 
 flat-timing: finish-lane finish-engine
 	@status=0; \
-	$(foreach run,$(FLAT_RUNS),$(call flat_timing,$(run),$(ENGINE_DIR)/flat_$(run).log) > /dev/null || status=1; \
-		grep -E '^(PASS|FAIL)' $(ENGINE_DIR)/flat_$(run).log;) \
+	$(foreach period,$(FLAT_PERIODS),echo "flat timing at $(period) ps"; \
+	$(foreach run,$(FLAT_RUNS),$(call flat_timing,$(run),$(ENGINE_DIR)/flat_$(run)_$(period).log,CORE_PERIOD=$(period)) > /dev/null || status=1; \
+		grep -E '^(PASS|FAIL)' $(ENGINE_DIR)/flat_$(run)_$(period).log;)) \
 	exit $$status
 
 flat-timing-selftest: finish-lane finish-engine
@@ -422,20 +435,24 @@ bench-lane-p8: cell-models
 
 include tools/check.mk
 
-# The checks of every landing. The mutant draw runs once each bench passes.
 CI_DIR := $(BUILD)/ci
+
+# The checks of every landing. The mutant draw runs once each bench passes.
+# Checks of routed layouts run in make signoff, among the own checks.
+CI_JOBS ?= 12
 
 ci: tool-check
 	python3 tests/test_model.py
-	signoff run signoff/ibc_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/ibc_lane
-	signoff run signoff/ibc_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/ibc_engine
+	signoff run signoff/ibc_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/ibc_lane
+	signoff run signoff/ibc_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/ibc_engine
+	signoff run signoff/ibc_lane-1200.toml --only lock,design --out $(CI_DIR)/ibc_lane-1200
+	signoff run signoff/ibc_engine-1200.toml --only lock,design --out $(CI_DIR)/ibc_engine-1200
+	$(MAKE) cycle-compare cycle-compare-selftest
 	$(MAKE) bench-p8 bench-lane-p8 xprop-rtl xprop-selftest
 	$(MAKE) place-check-lane place-check-selftest place-engine
 	$(MAKE) equivalence-lane-placed
 	$(MAKE) check-256x128 check-256x128-selftest
 	$(MAKE) floorplan-check floorplan-check-selftest
-	$(MAKE) equivalence-engine equivalence-selftest route-report route-report-selftest abstract-check abstract-check-selftest
-	$(MAKE) handoff-check handoff-check-selftest
 	$(MAKE) early-lane early-engine
 
 # The placed lane must have every endpoint constrained, every constraint

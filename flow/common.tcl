@@ -3,6 +3,11 @@ set results $::env(RESULTS_DIR)
 set platform $::env(PLATFORM_DIR)
 source flow/$level/settings.tcl
 
+# core clock period in ps, which the SDC reads
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+
 set site_width 0.054
 set row_height 0.27
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*

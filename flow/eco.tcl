@@ -1,44 +1,70 @@
 source flow/common.tcl
 
-read_corner_libraries
+foreach file [concat [library_files SS] [library_files FF]] {
+    read_liberty $file
+}
 read_db $results/route.odb
 set ::clock_tree_built 1
-read_sdc constraints/$level.shift.sdc
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+source $platform/setRC.tcl
 
 # routed parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/eco.spef
-read_spef $results/eco.spef
 
-run_hook eco
+# both modes at both corners
+# Hold is repaired in shift and in func at once, so that no hold buffer takes
+# the setup slack that func needs. The input paths are where the two meet:
+# their hold is bound by the shift mode's reference and their setup by the
+# func mode's port budgets.
+set_mode func
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+set_mode shift
+read_sdc constraints/$level.shift.sdc
+set_propagated_clock [all_clocks]
 
 # input hold against the whole block's reference
 # The SDC counts input delays from the mean clock arrival at the port
 # registers. At a level whose partitions are abstracts, that mean covers the
 # level's own registers only; over the whole block, with the partitions' flops
 # counted, it can lie earlier. Where the settings give eco_input_hold_offset,
-# the repair lets inputs change that long before the SDC's reference. It is a
-# repair target only: sign-off reads the SDC unchanged.
+# the repair lets inputs change that long before the SDC's reference in shift.
+# It is a repair target only: sign-off reads the SDC unchanged.
 if {[info exists eco_input_hold_offset]} {
     set_input_delay {*}$::outside -min [expr {-$eco_input_hold_offset}] $::data_inputs
     puts "eco: inputs may change [format %.1f $eco_input_hold_offset] ps before the SDC's reference"
 }
 
-# hold in shift
-# The earlier stages repair with the functional clocks. In shift the divided
-# domain takes clk through the mux instead of the divider, so its registers
-# are clocked at another insertion delay and the chain links between the two
-# domains need their own hold repair.
-set before [worst_slack -min]
-puts "eco: shift mode, worst hold slack [format %.1f $before] ps"
-if {$before < $eco_hold_margin} {
+read_spef -name routed $results/eco.spef
+set scenes {}
+foreach mode {func shift} {
+    foreach {corner kit_corner} {slow SS fast FF} {
+        define_scene ${mode}_$corner -mode $mode -liberty [library_files $kit_corner] -spef routed
+        lappend scenes ${mode}_$corner
+    }
+}
+
+proc report_scenes {when} {
+    foreach scene $::scenes {
+        puts "eco: $scene $when, worst setup slack [format %.1f [worst_slack -max -scene $scene]] ps,\
+            worst hold slack [format %.1f [worst_slack -min -scene $scene]] ps"
+    }
+}
+
+run_hook eco
+
+report_scenes before
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+if {$hold_before < $eco_hold_margin || $setup_before < $setup_margin} {
     remove_fillers
     global_route -start_incremental
-    repair_timing -hold -hold_margin $eco_hold_margin
+    if {$setup_before < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
     detailed_placement
     check_placement
     global_route -end_incremental
@@ -49,8 +75,8 @@ if {$before < $eco_hold_margin} {
 
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $results/eco.spef
-    read_spef $results/eco.spef
-    puts "eco: shift mode, worst hold slack [format %.1f [worst_slack -min]] ps after repair"
+    read_spef -name routed $results/eco.spef
+    report_scenes after
 }
 
 write_stage eco

@@ -58,12 +58,19 @@ def spef(source, target, factor):
 
 def abstract(source, target):
     text = open(source).read()
-    pin = re.search(r"^  PIN \S+\n.*?LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;", text, re.S | re.M)
-    layer, x1, y1, x2, y2 = pin.group(1), *(float(v) for v in pin.groups()[1:])
+    pin = re.search(r"^  PIN (\S+)\n(.*?)^  END \1", text, re.S | re.M)
+    layer = re.search(r"LAYER (\S+) ;", pin.group(2)).group(1)
+    shapes = [tuple(float(v) for v in match.groups())
+              for match in re.finditer(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", pin.group(2))]
+    x1, y1, x2, y2 = shapes[0]
+
+    # beyond the far end of the pin and its own wiring
     if y2 - y1 >= x2 - x1:
-        stub = (x1, y1 - 0.047, x2, y1)
+        bottom = min(shape[1] for shape in shapes if shape[0] == x1 and shape[2] == x2)
+        stub = (x1, bottom - 0.047, x2, bottom)
     else:
-        stub = (x1 - 0.047, y1, x1, y2)
+        left = min(shape[0] for shape in shapes if shape[1] == y1 and shape[3] == y2)
+        stub = (left - 0.047, y1, left, y2)
     shape = "    LAYER %s ;\n      RECT %.3f %.3f %.3f %.3f ;\n" % (layer, *stub)
     start = text.index("\n  OBS\n") + len("\n  OBS\n")
     open(target, "w").write(text[:start] + shape + text[start:])

@@ -1,6 +1,6 @@
 # Run from the project root with MODE (func or shift), CORNER (SS or FF),
-# ENGINE_DIR, LANE_DIR and PLATFORM_DIR set. LANE_SPEF may name other lane
-# parasitics.
+# ENGINE_DIR, LANE_DIR and PLATFORM_DIR set. CORE_PERIOD gives the grade's core
+# period in ps, and LANE_SPEF may name other lane parasitics.
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -8,6 +8,10 @@ set platform $::env(PLATFORM_DIR)
 set engine_dir $::env(ENGINE_DIR)
 set lane_dir $::env(LANE_DIR)
 set lane_spef [expr {[info exists ::env(LANE_SPEF)] ? $::env(LANE_SPEF) : "$lane_dir/final.spef"}]
+# the grade's core period in ps, else the SDC's own
+if {[info exists ::env(CORE_PERIOD)]} {
+    set ::core_period $::env(CORE_PERIOD)
+}
 
 set insertion_limits {core_clk 595 axi_clk 714}
 set skew_limit 100
