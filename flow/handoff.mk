@@ -5,6 +5,11 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+# Each grade has its own constraints, named as its sign-off configuration, and
+# both read the same layout, abstract and timing views.
+HANDOFF_GRADES := 1100 1200
+grade_period = $(if $(filter 1200,$(1)),833,909)
+grade_name = ibc_engine$(if $(filter 1200,$(1)),-1200)
 HANDOFF_CLOSED_LAYERS := M1 M2 M3 M4 M5 M6 M7
 HANDOFF_SUPPLY_LAYER := M9
 ENGINE_ROUTED := $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.spef flow/common.tcl flow/ibc_engine/settings.tcl
@@ -51,8 +56,8 @@ handoff-constraints: finish-engine views-lane
 	@mkdir -p $(HANDOFF_WORK)
 	@$(STAGE) $(HANDOFF_WORK)/constraints.stamp --inputs flow/handoff/constraints.tcl $(ENGINE_ROUTED) /opt/signoff/sdc.tcl \
 		$(foreach mode,$(HANDOFF_MODES),constraints/ibc_engine.$(mode).sdc) $(foreach corner,SS FF,$(LANE_DIR)/ibc_lane_$(corner).lib) \
-		$(PLATFORM_STAMP) --outputs $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ibc_engine.$(mode).sdc) -- \
-		$(foreach mode,$(HANDOFF_MODES),"$(call handoff_session,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/constraints_$(mode).log,MODE=$(mode))" "&&") true
+		$(PLATFORM_STAMP) --outputs $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(call grade_name,$(grade)).$(mode).sdc)) -- \
+		$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),"$(call handoff_session,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/constraints_$(grade)_$(mode).log,MODE=$(mode) CORE_PERIOD=$(call grade_period,$(grade)) HANDOFF_NAME=$(call grade_name,$(grade)))" "&&")) true
 
 # the chip's trial of the views
 
@@ -70,14 +75,14 @@ handoff_ports = python3 scripts/handoff_ports.py --top ibc_engine --lef $(1) --l
 handoff_gds_check = python3 scripts/handoff_gds.py --gds $(1) --lef $(HANDOFF_DIR)/ibc_engine.lef --block ibc_lane 4 \
 	--without-layout $(HANDOFF_EMPTY_CELLS) > $(2) 2>&1
 
-# handoff_timing: corner, log, timing view, abstract
-handoff_timing = $(call layout,scripts/handoff_timing.tcl,$(2),CORNER=$(1) VIEW_LEF=$(4) VIEW_LIBERTY=$(3) \
+# handoff_timing: corner, log, timing view, abstract, grade
+handoff_timing = $(call layout,scripts/handoff_timing.tcl,$(2),CORNER=$(1) CORE_PERIOD=$(call grade_period,$(5)) VIEW_LEF=$(4) VIEW_LIBERTY=$(3) \
 	VIEW_CLOCKS=$(HANDOFF_DIR)/ibc_engine_$(1).clocks CHIP_NETLIST=$(HANDOFF_CHIP) CHIP_SDC=tests/cases/handoff/chip.func.sdc \
 	BUDGETS=tests/cases/handoff/budgets.txt CHECK_DIR=$(dir $(2)))
 
-# handoff_constraints: mode, corner, log, netlist of the top
+# handoff_constraints: mode, corner, log, netlist of the top, grade
 handoff_constraints = $(call layout,scripts/handoff_constraints.tcl,$(3),MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
-	NETLIST=$(4) CHECK_DIR=$(dir $(3)))
+	HANDOFF_NAME=$(call grade_name,$(5)) NETLIST=$(4) CHECK_DIR=$(dir $(3)))
 
 # handoff_untimed: pins without arcs in the timing view, ports without paths in the netlist, corner
 handoff_untimed = if cmp -s $(1) $(2); then \
@@ -96,19 +101,21 @@ handoff-check: handoff
 	grep -E '^(PASS|FAIL)' $$log/ports.log || status=1; \
 	$(call handoff_gds_check,$(HANDOFF_DIR)/ibc_engine.gds,$$log/gds.log) || status=1; \
 	grep -E '^(PASS|FAIL)' $$log/gds.log || status=1; \
+	$(foreach grade,$(HANDOFF_GRADES), \
+	mkdir -p $$log/$(grade); echo "handoff-check: grade $(grade) at $(call grade_period,$(grade)) ps"; \
 	for corner in $(HANDOFF_TIMING_CORNERS); do \
-		$(call handoff_timing,$$corner,$$log/timing_$$corner.log,$(HANDOFF_DIR)/ibc_engine_$$corner.lib,$(HANDOFF_DIR)/ibc_engine.lef) \
+		$(call handoff_timing,$$corner,$$log/$(grade)/timing_$$corner.log,$(HANDOFF_DIR)/ibc_engine_$$corner.lib,$(HANDOFF_DIR)/ibc_engine.lef,$(grade)) \
 			> /dev/null || status=1; \
-		grep -E '^(PASS|FAIL)' $$log/timing_$$corner.log || status=1; \
+		grep -E '^(PASS|FAIL)' $$log/$(grade)/timing_$$corner.log || status=1; \
 	done; \
 	for run in $(HANDOFF_CONSTRAINT_RUNS); do \
-		$(call handoff_constraints,$${run%-*},$${run#*-},$$log/constraints_$$run.log,$(HANDOFF_DIR)/ibc_engine.v) \
+		$(call handoff_constraints,$${run%-*},$${run#*-},$$log/$(grade)/constraints_$$run.log,$(HANDOFF_DIR)/ibc_engine.v,$(grade)) \
 			> /dev/null || status=1; \
-		grep -E '^(PASS|FAIL)' $$log/constraints_$$run.log || status=1; \
+		grep -E '^(PASS|FAIL)' $$log/$(grade)/constraints_$$run.log || status=1; \
 	done; \
 	for corner in $(HANDOFF_TIMING_CORNERS); do \
-		$(call handoff_untimed,$$log/untimed_view_$$corner.txt,$$log/untimed_netlist_func_SS.txt,$$corner) || status=1; \
-	done; \
+		$(call handoff_untimed,$$log/$(grade)/untimed_view_$$corner.txt,$$log/$(grade)/untimed_netlist_func_SS.txt,$$corner) || status=1; \
+	done;) \
 	if [ $$status -eq 0 ]; then echo "handoff-check: every check passed"; else echo "handoff-check: FAIL"; fi; \
 	exit $$status
 
@@ -140,13 +147,13 @@ handoff-check-selftest: handoff
 	$(call handoff_refused,$(call handoff_ports,$(HANDOFF_SELFTEST_DIR)/moved.lef,$(HANDOFF_DIR)/ibc_engine_SS.lib,$(HANDOFF_DIR)/ibc_engine.v,$(HANDOFF_SELFTEST_DIR)/ports_lef_moved.log),$(HANDOFF_SELFTEST_DIR)/ports_lef_moved.log,the port check of an abstract with a pin moved)
 	$(call handoff_refused,$(call handoff_ports,$(HANDOFF_DIR)/ibc_engine.lef,$(HANDOFF_SELFTEST_DIR)/renamed_SS.lib,$(HANDOFF_DIR)/ibc_engine.v,$(HANDOFF_SELFTEST_DIR)/ports_liberty_renamed.log),$(HANDOFF_SELFTEST_DIR)/ports_liberty_renamed.log,the port check of a timing view with a pin renamed)
 	$(call handoff_refused,$(call handoff_ports,$(HANDOFF_DIR)/ibc_engine.lef,$(HANDOFF_DIR)/ibc_engine_SS.lib,$(HANDOFF_SELFTEST_DIR)/renamed.v,$(HANDOFF_SELFTEST_DIR)/ports_netlist_renamed.log),$(HANDOFF_SELFTEST_DIR)/ports_netlist_renamed.log,the port check of a netlist with a port renamed)
-	$(call handoff_refused,$(call handoff_timing,SS,$(HANDOFF_SELFTEST_DIR)/timing_renamed.log,$(HANDOFF_SELFTEST_DIR)/renamed_SS.lib,$(HANDOFF_DIR)/ibc_engine.lef),$(HANDOFF_SELFTEST_DIR)/timing_renamed.log,the chip timing with a timing view with a pin renamed)
-	$(call handoff_refused,$(call handoff_timing,SS,$(HANDOFF_SELFTEST_DIR)/timing_slow.log,$(HANDOFF_SELFTEST_DIR)/slow_SS.lib,$(HANDOFF_DIR)/ibc_engine.lef),$(HANDOFF_SELFTEST_DIR)/timing_slow.log,the chip timing with 300 ps more setup on rec_valid)
-	$(call handoff_refused,$(call handoff_constraints,func,SS,$(HANDOFF_SELFTEST_DIR)/constraints_renamed.log,$(HANDOFF_SELFTEST_DIR)/renamed.v),$(HANDOFF_SELFTEST_DIR)/constraints_renamed.log,the constraints on a netlist with a port renamed)
+	$(call handoff_refused,$(call handoff_timing,SS,$(HANDOFF_SELFTEST_DIR)/timing_renamed.log,$(HANDOFF_SELFTEST_DIR)/renamed_SS.lib,$(HANDOFF_DIR)/ibc_engine.lef,1100),$(HANDOFF_SELFTEST_DIR)/timing_renamed.log,the chip timing with a timing view with a pin renamed)
+	$(call handoff_refused,$(call handoff_timing,SS,$(HANDOFF_SELFTEST_DIR)/timing_slow.log,$(HANDOFF_SELFTEST_DIR)/slow_SS.lib,$(HANDOFF_DIR)/ibc_engine.lef,1100),$(HANDOFF_SELFTEST_DIR)/timing_slow.log,the chip timing with 300 ps more setup on rec_valid)
+	$(call handoff_refused,$(call handoff_constraints,func,SS,$(HANDOFF_SELFTEST_DIR)/constraints_renamed.log,$(HANDOFF_SELFTEST_DIR)/renamed.v,1100),$(HANDOFF_SELFTEST_DIR)/constraints_renamed.log,the constraints on a netlist with a port renamed)
 	$(call handoff_refused,$(call handoff_gds_check,$(HANDOFF_SELFTEST_DIR)/empty_lane.gds,$(HANDOFF_SELFTEST_DIR)/gds_empty.log),$(HANDOFF_SELFTEST_DIR)/gds_empty.log,the layout check of a GDS whose lane is empty)
 	@mkdir -p $(HANDOFF_SELFTEST_DIR)/untimed
-	@( $(call handoff_timing,SS,$(HANDOFF_SELFTEST_DIR)/untimed/timing.log,$(HANDOFF_SELFTEST_DIR)/untimed_SS.lib,$(HANDOFF_DIR)/ibc_engine.lef) && \
-		$(call handoff_constraints,func,SS,$(HANDOFF_SELFTEST_DIR)/untimed/constraints.log,$(HANDOFF_DIR)/ibc_engine.v) ) > /dev/null \
+	@( $(call handoff_timing,SS,$(HANDOFF_SELFTEST_DIR)/untimed/timing.log,$(HANDOFF_SELFTEST_DIR)/untimed_SS.lib,$(HANDOFF_DIR)/ibc_engine.lef,1100) && \
+		$(call handoff_constraints,func,SS,$(HANDOFF_SELFTEST_DIR)/untimed/constraints.log,$(HANDOFF_DIR)/ibc_engine.v,1100) ) > /dev/null \
 		|| { echo "handoff-check-selftest FAIL: the chip timing or the constraints did not run on a view without the arcs of rec_valid"; exit 1; }
 	$(call handoff_refused,$(call handoff_untimed,$(HANDOFF_SELFTEST_DIR)/untimed/untimed_view_SS.txt,$(HANDOFF_SELFTEST_DIR)/untimed/untimed_netlist_func_SS.txt,SS) > $(HANDOFF_SELFTEST_DIR)/untimed/compare.log,$(HANDOFF_SELFTEST_DIR)/untimed/compare.log,the comparison of untimed pins for a timing view without the arcs of rec_valid)
 	@echo "handoff-check-selftest: every damaged view was refused"

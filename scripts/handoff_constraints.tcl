@@ -1,5 +1,6 @@
-# Run from the project root with MODE, CORNER, PLATFORM_DIR, HANDOFF_DIR and
-# CHECK_DIR set. NETLIST may name another netlist of the top.
+# Run from the project root with MODE, CORNER, PLATFORM_DIR, HANDOFF_DIR,
+# HANDOFF_NAME (the constraints of one grade) and CHECK_DIR set. NETLIST may
+# name another netlist of the top.
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -30,7 +31,7 @@ proc verdict {name ok detail} {
 
 # every name found
 sta::redirect_string_begin
-read_sdc $handoff/ibc_engine.$mode.sdc
+read_sdc $handoff/$::env(HANDOFF_NAME).$mode.sdc
 set messages [sta::redirect_string_end]
 set unmatched [lsearch -all -inline -regexp [split $messages \n] {(?i)not found|no match|matches nothing|unknown}]
 verdict names/$mode/$corner [expr {![llength $unmatched]}] \

@@ -1,5 +1,5 @@
-# Run from the project root with CORNER, PLATFORM_DIR, VIEW_LEF, VIEW_LIBERTY,
-# VIEW_CLOCKS, CHIP_NETLIST, CHIP_SDC, BUDGETS and CHECK_DIR set.
+# Run from the project root with CORNER, CORE_PERIOD, PLATFORM_DIR, VIEW_LEF,
+# VIEW_LIBERTY, VIEW_CLOCKS, CHIP_NETLIST, CHIP_SDC, BUDGETS and CHECK_DIR set.
 
 set corner $::env(CORNER)
 set platform $::env(PLATFORM_DIR)
@@ -30,6 +30,7 @@ foreach {clock mean early late} [read $record] {
     puts "clocks: $clock mean $mean ps, reference register $early to $late ps"
 }
 close $record
+set ::core_period $::env(CORE_PERIOD)
 read_sdc $::env(CHIP_SDC)
 
 # chip registers at their budgets

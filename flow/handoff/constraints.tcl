@@ -38,6 +38,16 @@ foreach line $lines {
         dict incr fired helper
         continue
     }
+    # the grade's core period in place of the default
+    if {[regexp {^if \{!\[info exists ::core_period\]} $line]} {
+        if {[string match "# 909 ps unless*" [lindex $out end]]} {
+            set out [lrange $out 0 end-1]
+        }
+        lappend out "# core clock period of this grade" "set ::core_period $::core_period"
+        dict incr fired period
+        set skip 1
+        continue
+    }
     # the switch of the block's own timing views, with the driving cell it guards
     if {[regexp {^if \{!\[info exists ::sdc_without_drivers\]} $line]} {
         dict incr fired drivers
@@ -50,12 +60,13 @@ foreach line $lines {
     }
     lappend out $line
 }
-foreach rule {reference helper drivers propagated} {
+foreach rule {reference helper drivers propagated period} {
     if {![dict exists $fired $rule]} {
         error "constraints: $source has no line for the $rule rule"
     }
 }
-set handle [open $handoff/$level.$mode.sdc w]
+set name $::env(HANDOFF_NAME)
+set handle [open $handoff/$name.$mode.sdc w]
 puts $handle [join $out \n]
 close $handle
-puts "constraints: $handoff/$level.$mode.sdc, rules [dict get $fired]"
+puts "constraints: $handoff/$name.$mode.sdc at $::core_period ps, rules [dict get $fired]"

@@ -1,7 +1,11 @@
 set_units -time ps -capacitance fF
 
 # clk
-create_clock -name clk -period 909 [get_ports clk]
+# 909 ps unless the grade sets core_period
+if {![info exists ::core_period]} {
+    set ::core_period 909
+}
+create_clock -name clk -period $::core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 # The block's timing view carries its own clock tree, which an ideal clock
