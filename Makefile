@@ -404,6 +404,49 @@ xprop-selftest: cell-models
 		echo "selftest FAIL: a top without the reset of the write response passed"; exit 1; \
 	else echo "selftest PASS: the reset simulation refused a top without the reset of the write response"; fi
 
+# cycle-exact comparison with release 1.1
+
+CYCLE_DIR := $(BUILD)/cycle_compare
+CYCLE_RELEASE := 5c62b0f
+CYCLE_REFERENCE := tests/cycles/release_1_1.json
+CYCLE_CELLS = $(filter-out %/dff.v,$(wildcard $(KIT_VERILOG)/stdcell/*.v))
+
+# A run keeps close to two cores busy even with one thread, so two runs go
+# side by side to stay within four cores.
+CYCLE_JOBS ?= 2
+
+# cycle_compare: command, run folder
+cycle_compare = python3 scripts/cycle_compare.py $(1) --work $(2) --cells $(CYCLE_CELLS) --jobs $(CYCLE_JOBS)
+
+.PHONY: cycle-compare cycle-compare-reference cycle-compare-selftest
+
+cycle-compare cycle-compare-reference cycle-compare-selftest: SIM_THREADS = 1
+cycle-compare cycle-compare-reference cycle-compare-selftest: export CYCLE_SIMULATE = $(call simulate,{files},{top},{log},{options})
+
+cycle-compare:
+	@rm -rf $(CYCLE_DIR)/current
+	@$(call cycle_compare,check,$(CYCLE_DIR)/current) --rtl rtl --reference $(CYCLE_REFERENCE) \
+		--reference-traces $(CYCLE_DIR)/release_1_1/traces
+
+# writes the reference from the release's RTL alone
+cycle-compare-reference:
+	@$(call cycle_compare,reference,$(CYCLE_DIR)/release_1_1) --commit $(CYCLE_RELEASE) --out $(CYCLE_REFERENCE)
+
+# The bad RTL is the top with res_valid of the first result word after each
+# reset held back one cycle. The check must refuse it on a trace difference.
+cycle-compare-selftest:
+	@rm -rf $(CYCLE_DIR)/selftest && mkdir -p $(CYCLE_DIR)/selftest
+	@cp -r rtl $(CYCLE_DIR)/selftest/rtl
+	@python3 scripts/delay_first_result.py rtl/engine/merge.sv $(CYCLE_DIR)/selftest/rtl/engine/merge.sv
+	@if $(call cycle_compare,check,$(CYCLE_DIR)/selftest/work) --rtl $(CYCLE_DIR)/selftest/rtl --dut engine \
+		--reference $(CYCLE_REFERENCE) --reference-traces $(CYCLE_DIR)/release_1_1/traces > $(CYCLE_DIR)/selftest/compare.log; then \
+		echo "selftest FAIL: a top with its first result word one cycle late passed the cycle comparison"; exit 1; \
+	fi
+	@grep '^FAIL' $(CYCLE_DIR)/selftest/compare.log
+	@grep -q '^FAIL.*first differing block' $(CYCLE_DIR)/selftest/compare.log \
+		|| { echo "selftest FAIL: the cycle comparison failed without a trace difference"; exit 1; }
+	@echo "selftest PASS: the cycle comparison refused a top with its first result word one cycle late"
+
 # The engine testbench at 8 pixels a cycle, the setting that was not chosen.
 # The package is copied with the other value, and the memories use the
 # project's own models, since the kit's OR each write into the old word.
