@@ -228,7 +228,7 @@ own-checks:
 	@status=0; \
 	for check in check-256x128 floorplan-check utilization vt-share flat-timing flat-timing-selftest scan-shift-lane scan-shift-engine \
 		xprop route-report route-report-selftest abstract-check abstract-check-selftest handoff-check handoff-check-selftest \
-		equivalence-lane equivalence-engine equivalence-selftest; do \
+		equivalence-lane equivalence-engine equivalence-selftest cycle-compare cycle-compare-selftest; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -408,7 +408,7 @@ xprop-selftest: cell-models
 
 CYCLE_DIR := $(BUILD)/cycle_compare
 CYCLE_RELEASE := 5c62b0f
-CYCLE_REFERENCE := tests/cycles/release_1_1.json
+CYCLE_REFERENCE := tests/cases/cycles/release_1_1.json
 CYCLE_CELLS = $(filter-out %/dff.v,$(wildcard $(KIT_VERILOG)/stdcell/*.v))
 
 # A run keeps close to two cores busy even with one thread, so two runs go
