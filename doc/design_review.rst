@@ -171,3 +171,55 @@ Findings of the second review
      - Exact runs hold the reconstruction of quadrant s-1 until every result of
        quadrant s has left, and rule 1 then keeps inserts apart from lookups.
      - engine ``exact``
+
+Findings of the review of the 1.2 GHz grade
+-------------------------------------------
+
+The plan to sign off the same layouts at 1.2 GHz (833 ps) was reviewed in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The lane's worst path at 833 ps ends at the stage-5 register
+       (``u_match.sums``), not in the stage-6 adder tree, so moving adder
+       levels ahead of that register lengthens it.
+     - serious
+     - No adder level was moved. The layouts were laid out again with
+       constraints at 833 ps, which closed stage 5 by sizing and threshold.
+     - the gap record of the layouts of release 1.1 (run record *The 1.2 GHz
+       grade*), where stage 5 misses by 49.6 ps and stage 6 by 15.7 ps
+   * - S2
+     - Both top configurations would read whichever lane run is newest. In
+       one order the 1.1 GHz top counts 1.2 GHz lane power, reads about
+       297 mW against the recorded 276.6 mW and fails ``record``. In the other
+       the 1.2 GHz top counts 1.1 GHz lane power and reads its drop too low.
+     - serious
+     - Each top configuration names the report of its own grade's lane run.
+       The 1.2 GHz configurations run the benches, the power workload
+       included, at 0.833 ns.
+     - ``make signoff`` with all four configurations, both tops' power and drop
+       in ``runs/signoff.csv``
+   * - S3
+     - Port budgets scaled with the period would be too kind, because the
+       wires to the neighbours do not get faster.
+     - serious
+     - Every port budget keeps its delay in ps at 1.2 GHz, the lane's own
+       included.
+     - the ``sdc`` and ``constrained`` checks of ``ibc_engine-1200``
+   * - S4
+     - The benches check words, order and row latency but not the cycle of
+       every word, so a change that delays each block's rounds by a cycle still
+       passes them.
+     - serious
+     - An own check compares every port value on every cycle of the benches'
+       runs with the RTL of release 1.1, and is seen to fail on an RTL that
+       delays one result word by a cycle. No RTL was changed for the grade.
+     - ``make cycle-compare`` and its self-test, in CI

@@ -7,9 +7,12 @@ ports, listed in the interface specification. This document gives what the
 chip must provide around the block and what it receives. The views handed to
 the chip are listed under `Hand-off views`_.
 
-Measured figures are from the layouts of RTL commit ``5c62b0f`` as signed off
-in the runs of release 1.1 (layouts of commit ``d23cd7c``).
-Each table names the run that made its figures:
+The block is signed off at two grades on the same layouts: 1.1 GHz
+(``core_clk`` 909 ps) and 1.2 GHz (833 ps), see `Grades`_. Measured figures are
+from the layouts of RTL commit ``5c62b0f`` as signed off in the runs of release
+1.2 (layouts of commit ``c182704``, run record *The 1.2 GHz grade: the gap at
+833 ps and closing on the same layouts*). Each table names the run that made
+its figures:
 
 .. list-table::
    :header-rows: 1
@@ -17,12 +20,12 @@ Each table names the run that made its figures:
    * - run
      - what it is
    * - lane sign-off
-     - whole sign-off run of ``ibc_lane`` (run record *Flat hold in shift: input repair against the whole block's reference*)
+     - whole sign-off runs of ``ibc_lane`` and ``ibc_lane-1200``
    * - top sign-off
-     - whole sign-off run of ``ibc_engine`` (run record *Flat hold in shift: input repair against the whole block's reference*)
+     - whole sign-off runs of ``ibc_engine`` and ``ibc_engine-1200``
    * - flat timing
      - ``make flat-timing``, both levels timed as one netlist with their
-       parasitics at the slow corner
+       parasitics, at 909 and at 833 ps
    * - floorplan stage, placement stage
      - the stages of ``make gds-lane`` and ``make gds-engine`` that made the
        signed-off layouts
@@ -72,11 +75,12 @@ inputs changes. The stages are ``flow/handoff.mk`` and the scripts in
      - ``ibc_engine.spef``, ``ibc_lane.spef``
      - SPEF of both levels. The lane's file serves all four instances.
    * - constraints
-     - ``ibc_engine.func.sdc``, ``ibc_engine.shift.sdc``
-     - The block's own constraints of each mode, with propagated clocks and
-       the register nearest the mean clock arrival named as the reference pin
-       of the port delays. The driving cell and the sign-off helper are left
-       out.
+     - ``ibc_engine.func.sdc``, ``ibc_engine.shift.sdc`` (1.1 GHz);
+       ``ibc_engine-1200.func.sdc``, ``ibc_engine-1200.shift.sdc`` (1.2 GHz)
+     - The block's own constraints of each mode and grade, with propagated
+       clocks, the core period written out and the register nearest the mean
+       clock arrival named as the reference pin of the port delays. The
+       driving cell and the sign-off helper are left out.
    * - pin order
      - ``ibc_engine.pins``
      - text, described below
@@ -123,8 +127,10 @@ not checked on the resets, as in the block's constraints. The budgets are in
 ``tests/cases/handoff/budgets.txt`` and the chip's constraints in
 ``tests/cases/handoff/chip.func.sdc``.
 
-The figures are from the hand-off check run (``make handoff-check`` on the
-layouts of commit ``d23cd7c``, logs in ``build/handoff_check/``).
+The chip trial and the constraints run at each grade, with the constraints
+of that grade. The figures are from the hand-off check run (``make
+handoff-check`` on the layouts of commit ``c182704``, logs in
+``build/handoff_check/``).
 
 .. list-table::
    :header-rows: 1
@@ -150,14 +156,15 @@ layouts of commit ``d23cd7c``, logs in ``build/handoff_check/``).
      - the chip netlist links to the abstract and the slow view, every port
        bit has a timing port, and every register on a timed pin meets setup
        and hold
-     - worst setup +44.3 ps (``rec_ready``), worst hold +54.4 ps (current
-       pixels)
+     - 1.1 GHz: worst setup +88.9 ps, worst hold +61.9 ps; 1.2 GHz: worst
+       setup +12.9 ps, worst hold +61.9 ps (all on the reconstruction inputs)
    * - chip timing, TT
      - the same with the typical view
-     - worst setup +146.5 ps, worst hold +34.0 ps
+     - 1.1 GHz: +173.8 ps, +36.1 ps; 1.2 GHz: +97.8 ps, +36.1 ps
    * - chip timing, FF
      - the same with the fast view
-     - worst setup +205.0 ps, worst hold +21.6 ps (current pixels)
+     - 1.1 GHz: +218.3 ps, +20.4 ps; 1.2 GHz: +142.3 ps, +20.4 ps
+       (reconstruction inputs)
    * - untimed pins
      - the pins without arcs in each timing view are exactly the ports that no
        path of the netlist reaches in ``func`` at SS
@@ -166,8 +173,10 @@ layouts of commit ``d23cd7c``, logs in ``build/handoff_check/``).
    * - constraints
      - both modes read onto the delivered netlists and parasitics, flat, find
        every name, leave no endpoint unconstrained, and meet timing
-     - ``func`` setup +22.5 ps at SS and hold +11.6 ps at FF, ``shift`` setup
-       +334.3 ps at SS and hold +11.6 ps at FF
+     - 1.1 GHz: ``func`` setup +86.9 ps at SS and hold +11.9 ps at FF,
+       ``shift`` setup +389.6 ps at SS and hold +5.9 ps at FF; 1.2 GHz:
+       ``func`` setup +10.9 ps and hold +11.9 ps, ``shift`` setup +313.6 ps
+       and hold +5.9 ps
 
 ``make handoff-check-selftest`` damages one view at a time. The port check
 refused an abstract with ``cur_valid`` renamed, the same abstract with that pin
@@ -182,6 +191,40 @@ level, so pin access through the obstructions was not tried. The ``shift`` mode 
 ``func`` alone. The abstract and the pin order file are both written from the
 routed database, so their agreement does not show that the pins stand where
 the floorplan intended.
+
+Grades
+------
+
+One layout of each level serves two speed grades. The layouts are built with
+constraints at 833 ps, so the 1.1 GHz grade is met with margin on the same
+silicon. Every port budget is the same delay in ps at both grades, because the
+wires to the neighbours do not get faster, and the AXI clock stays half the
+core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``core_clk``
+     - ``axi_clk``
+     - constraints the chip reads
+     - sign-off configurations
+   * - 1.1 GHz
+     - 909 ps
+     - 1,818 ps
+     - ``ibc_engine.func.sdc``, ``ibc_engine.shift.sdc``
+     - ``ibc_lane``, ``ibc_engine``
+   * - 1.2 GHz
+     - 833 ps
+     - 1,666 ps
+     - ``ibc_engine-1200.func.sdc``, ``ibc_engine-1200.shift.sdc``
+     - ``ibc_lane-1200``, ``ibc_engine-1200``
+
+The layout, abstract, netlists, parasitics, timing views, clock arrival files
+and pin order file are the same at both grades. A timing view holds no
+period, so the chip times it at its own. The block's own constraints differ
+only in ``core_period``, which sets ``core_clk`` and the bound of one core
+period on the reset wires. The scan shift clock is 5.0 ns at both grades.
 
 Clock and phase
 ---------------
@@ -209,7 +252,7 @@ chip's.
      - ends at the southwest corner
      - ``flow/ibc_engine/floorplan.tcl``
    * - clock period
-     - 909 ps in ``func``, 5.0 ns in ``shift``
+     - 909 ps (1.1 GHz) or 833 ps (1.2 GHz) in ``func``, 5.0 ns in ``shift``
      - ``constraints/ibc_engine.func.sdc``, ``constraints/ibc_engine.shift.sdc``
    * - ``clk_phase``
      - high in the core cycle before each rising edge of the chip's AXI clock,
@@ -226,24 +269,24 @@ chip's.
      - ``axi_clk``
      - source
    * - mean clock arrival at the port registers, SS
-     - 412.2 ps
-     - 346.9 ps
+     - 490.0 ps
+     - 370.8 ps
      - top sign-off
    * - the same at TT and FF
-     - 317.0 ps, 263.2 ps
-     - 252.1 ps, 198.8 ps
+     - 374.1 ps, 308.8 ps
+     - 269.0 ps, 212.2 ps
      - top sign-off
    * - port registers off that mean, SS (limit 5% of the period)
-     - 10.8 ps
-     - 1.1 ps
+     - 9.1 ps
+     - 0.7 ps
      - top sign-off
    * - latest flop or macro of either level, SS (limit 595 ps core, 714 ps AXI)
-     - 443.2 ps
-     - 367.3 ps
+     - 525.1 ps
+     - 396.9 ps
      - flat timing
    * - skew across both levels, SS (limit 100 ps)
-     - 21.2 ps
-     - 2.5 ps
+     - 24.4 ps
+     - 1.5 ps
      - flat timing
 
 The AXI ports are timed against the block's ``axi_clk``, which rises on the
@@ -286,7 +329,7 @@ above). Insertion delay is not part of it.
    * - register file
      - ``axi_*``
      - north
-     - 909 ps, against ``axi_clk``
+     - 909 ps, against ``axi_clk``, at both grades
      - ``ibc_engine.func.sdc``
    * - phase
      - ``clk_phase``
@@ -296,7 +339,8 @@ above). Insertion delay is not part of it.
    * - resets
      - ``core_rst_n``, ``axi_rst_n``
      - south
-     - asynchronous, at most 909 ps to their synchronizers
+     - asynchronous, at most one core period (909 or 833 ps) to their
+       synchronizers
      - ``ibc_engine.func.sdc``, ``ibc_engine.shift.sdc``
    * - scan, in ``func``
      - ``scan_in``, ``scan_out``
@@ -311,9 +355,10 @@ above). Insertion delay is not part of it.
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
 south edges (``flow/ibc_engine/settings.tcl``). With these budgets the worst
-setup slack in ``func`` is +48.8 ps at the slow corner, on a path inside the
-dispatcher, and the worst hold slack +13.1 ps at the fast corner (top
-sign-off).
+setup slack in ``func`` at the slow corner is +77.3 ps at 1.1 GHz and +1.3 ps
+at 1.2 GHz, both on the reconstruction input ``rec_data[76]``, and the worst
+hold slack +3.1 ps in ``shift`` at the fast corner, on a scan link of the
+register file (top sign-off).
 
 Resets and start-up
 -------------------
@@ -352,8 +397,8 @@ The order is as follows:
    simulation ``cur_ready`` first rises in cycle 2,061.
 4. The first LCU after a core reset must be a picture start.
 
-The worst recovery slack of either reset at its synchronizers is +333.7 ps at
-the slow corner (top sign-off).
+The worst recovery slack of either reset at its synchronizers is +380.5 ps at
+1.1 GHz and +304.5 ps at 1.2 GHz at the slow corner (top sign-off).
 
 Streams
 -------
@@ -406,10 +451,14 @@ over the die onto the top's M9 straps, which are the block's supply pins.
      - whole block
      - each lane
      - source
-   * - ``func``, typical corner, sustained workload
-     - 276.6 mW
-     - 56.93 mW
+   * - ``func`` at 1.1 GHz, typical corner, sustained workload
+     - 276.9 mW
+     - 57.0 mW
      - top sign-off (run ``workload``), lane sign-off (run ``basic``)
+   * - ``func`` at 1.2 GHz, the same
+     - 301.6 mW
+     - 62.0 mW
+     - the same runs of the 1.2 GHz configurations
    * - ``shift``
      - not measured
      - not measured
@@ -421,9 +470,10 @@ over the die onto the top's M9 straps, which are the block's supply pins.
 
 The power of the fakeram models is only what their timing views and the
 macro powers assumed for the analysis (3.0 mW a bank, 7.5 mW a buffer, 6.0 mW
-a hash table) state, so these figures are estimates. Glitch power is not
-counted. The block's 276.6 mW counts each lane at 56.93 mW, 227.7 mW for the
-four.
+a hash table at 1.1 GHz, 12/11 of that at 1.2 GHz) state, so these figures are
+estimates. Glitch power is not counted. Each top's figure counts its own
+grade's lane run, four times: 227.9 mW of the 276.9 mW at 1.1 GHz and 248.2 mW
+of the 301.6 mW at 1.2 GHz.
 
 The static drop limit is 3% per rail, from the bumps to any cell of either
 level. The drops of the two levels add, so the limit is shared between them.
@@ -442,18 +492,18 @@ is outside this limit.
      - source
    * - lane, M6 pins to rails
      - 1%
-     - 0.56%
-     - 0.53%
+     - 0.42% (1.1 GHz), 0.46% (1.2 GHz)
+     - 0.62%, 0.67%
      - lane sign-off
    * - top, bumps to lane pins and own rails
      - 2%
-     - 1.65%
-     - 1.71%
+     - 1.65%, 1.80%
+     - 1.71%, 1.87%
      - top sign-off
    * - both
      - 3%
-     - 2.21%
-     - 2.24%
+     - 2.07%, 2.26%
+     - 2.33%, 2.54%
      - sum of the two, because no run analyses both levels together
 
 Routing over the block
@@ -516,11 +566,11 @@ its data. The reset synchronizers and the divider stay out of the chains.
      - 25,598 flops in all
      - both placement stages
 
-In ``shift`` the worst setup slack is +3,305.2 ps at the slow corner
-(``scan_in[2]`` into a chain) and the worst hold slack +13.1 ps at the fast
-corner (a scan link in the hash unit), with the worst input at +21.4 ps (top
-sign-off). Flat timing reads +11.6 ps in ``shift`` at the fast corner, at a
-lane's scan link, and +13.3 ps at the worst input. Capture, with
+In ``shift`` the worst setup slack is +3,306.1 ps at the slow corner
+(``axi_wvalid`` into the register file) and the worst hold slack +3.1 ps at
+the fast corner, on the scan link from ``u_cur_buffer.next_width[11]`` into
+``u_registers.cfg_control[1]`` (top sign-off, the same at both grades). Flat
+timing reads +5.9 ps in ``shift`` at the fast corner, on the same link. Capture, with
 ``test_mode`` high and ``scan_en`` low, is not a constrained mode, and no run
 has timed it.
 

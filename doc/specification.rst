@@ -7,7 +7,8 @@ every 4x4, 8x8 and 16x16 sub-block of the block it reports the best block
 vector and the best pixel string. It searches luma only, and mode decision
 confirms chroma. Each of the chip's four encoder pipes has one engine.
 
-The engine is built in ASAP7 at a core clock of 1.1 GHz (909 ps). It is one top
+The engine is built in ASAP7 at a core clock of 1.1 GHz (909 ps), and the same
+layouts are signed off at a faster grade of 1.2 GHz (833 ps). It is one top
 level, ``ibc_engine``, with four identical hardened lanes, ``ibc_lane``,
 instantiated as ``u_lane0`` to ``u_lane3``. The background for the search rules
 is the AVS3 video standard (GB/T 40595), clause on intra block copy and string
@@ -84,20 +85,33 @@ Clocks, modes and resets
      - mode
    * - ``core_clk``
      - port ``clk``
-     - 0.909 ns
+     - 0.909 ns (1.1 GHz), 0.833 ns (1.2 GHz)
      - ``func``
    * - ``axi_clk``
      - divide-by-two of ``core_clk`` in ``u_clock_root``, phased by ``clk_phase``
-     - 1.818 ns
+     - 1.818 ns, 1.666 ns
      - ``func``
    * - ``scan_clk``
      - port ``clk``
      - 5.0 ns
      - ``shift``
 
-Uncertainty is 27 ps for setup and 10 ps for hold in both modes. The two
-functional clocks are synchronous, so paths between them are timed and never
-synchronized.
+Uncertainty is 27 ps for setup and 10 ps for hold in both modes and at both
+grades. The two functional clocks are synchronous, so paths between them are
+timed and never synchronized. Each mode has one SDC for both grades, in which
+``core_period`` sets the core period (909 ps unless a grade's configuration
+sets 833 ps). Synthesis and layout run at 833 ps, so that the 1.1 GHz grade
+keeps its margin on the same layouts.
+
+The port budgets are delays in ps and the same at both grades, because the
+wires to the chip's neighbours and between the levels do not get faster with
+the clock. The lane's own budgets follow from the channel. Every lane input is
+launched by a top register beside the 12 um channel, and every output is
+captured by one, with at most a wire and a repeater between. Each side of the
+boundary was given 40% of the 1.1 GHz period, 364 ps. At 1.2 GHz the outside
+still takes that long, so the lane's budget stays at 364 ps, 44% of 833 ps,
+and the lane absorbs the 76 ps. The top's channel paths are timed against the
+lane's timing views, not against these budgets, and pass at both grades.
 
 The divider is one register beside the clock pin. It loads ``clk_phase`` on
 every rising edge of ``clk``, and its output is ``axi_clk``. The chip's clock
@@ -372,18 +386,19 @@ added or removed to move either figure.
      - planned
    * - ``ibc_lane``
      - 14,234
-     - 14,941
+     - 15,068
      - 4,997
      - 15,000
    * - ``ibc_engine`` (own cells)
      - 15,383
-     - 16,981
+     - 16,805
      - 5,617
      - 17,000
 
 The requirements estimate about 110,000 instances as placed in the whole block.
-The final layouts hold the cells below, counted in the runs of release 1.1 (run
-record *Flat hold in shift: input repair against the whole block's reference*). Placed cells are the sign-off command's
+The final layouts hold the cells below, counted in the runs of release 1.2 (run
+record *The 1.2 GHz grade: the gap at 833 ps and closing on the same
+layouts*). Placed cells are the sign-off command's
 ``placed_cells``, standard cells other than taps and fill, and the whole block
 counts the top once and each lane four times.
 
@@ -394,14 +409,14 @@ counts the top once and each lane four times.
      - placed cells
      - with taps, fill and macros
    * - ``ibc_lane``
-     - 18,976
-     - 57,748
+     - 19,542
+     - 58,080
    * - ``ibc_engine`` (own)
-     - 34,755
-     - 95,594
+     - 33,753
+     - 94,478
    * - whole block
-     - 110,659, and 36 SRAM macros
-     - 326,582
+     - 111,921, and 36 SRAM macros
+     - 326,794
 
 Floorplan
 ---------
@@ -423,9 +438,9 @@ Each final figure names its run:
    * - run
      - what it is
    * - lane sign-off
-     - whole sign-off run of ``ibc_lane`` (run record *Flat hold in shift: input repair against the whole block's reference*)
+     - whole sign-off runs of ``ibc_lane`` and ``ibc_lane-1200`` (run record *The 1.2 GHz grade: the gap at 833 ps and closing on the same layouts*)
    * - top sign-off
-     - whole sign-off run of ``ibc_engine`` (run record *Flat hold in shift: input repair against the whole block's reference*)
+     - whole sign-off runs of ``ibc_engine`` and ``ibc_engine-1200`` (same run record)
    * - floorplan stage, clock tree stage
      - the stages of ``make gds-lane`` and ``make gds-engine`` that made the
        signed-off layouts
@@ -459,15 +474,15 @@ gives the utilization.
      - 163.296 um
      - lane sign-off
    * - cells and banks at scan size
-     - 2,984 + 5,618 = 8,602 um2
-     - 8,602 um2
+     - 2,989 + 5,618 = 8,607 um2
+     - 8,607 um2
      - ``make utilization``
    * - area at 54%
-     - 8,602 / 0.54 = 15,930 um2
+     - 8,607 / 0.54 = 15,939 um2
      -
      -
    * - height
-     - 15,930 / 163.296 = 97.55 um, rounded up to 46 x 2.16 = 99.36 um
+     - 15,939 / 163.296 = 97.61 um, rounded up to 46 x 2.16 = 99.36 um
      - 99.36 um
      - lane sign-off
    * - die area
@@ -475,8 +490,8 @@ gives the utilization.
      - 16,225.1 um2
      - lane sign-off
    * - utilization
-     - 8,602 / 16,225 = 53.0%
-     - 53.0% at the floorplan, 55.9% at sign-off
+     - 8,607 / 16,225 = 53.0%
+     - 53.0% at the floorplan, 56.2% at sign-off
      - ``make utilization``, lane sign-off
 
 The banks (16.72 x 42.0 um) form one row along the lane's outer edge, and the
@@ -511,11 +526,11 @@ counted as the top's area.
      - 209.52 um
      - top sign-off
    * - own cells and memories at scan size
-     - 3,347 + 12,360 = 15,707 um2
-     - 15,707 um2
+     - 3,348 + 12,360 = 15,708 um2
+     - 15,708 um2
      - ``make utilization``
    * - own area at 54%
-     - 15,707 / 0.54 = 29,088 um2
+     - 15,708 / 0.54 = 29,089 um2
      -
      -
    * - channel area
@@ -523,7 +538,7 @@ counted as the top's area.
      -
      -
    * - west band
-     - (29,088 - 5,971) / 209.52 = 110.33 um, rounded up to 110.592 um,
+     - (29,089 - 5,971) / 209.52 = 110.34 um, rounded up to 110.592 um,
        grown to 111.888 um
      - 111.888 um
      - floorplan stage
@@ -668,41 +683,40 @@ unassigned.
      - measured on the whole block
    * - ``core_clk`` insertion
      - 595 ps
-     - its own tree, 214.5 ps mean at the slow corner (lane sign-off)
-     - 595 - 214.5 = 380.5 ps to the lane pins, which the tree reached at
-       214.4 ps (clock tree stage)
-     - 443.2 ps at the latest flop or macro (flat timing)
+     - its own tree, 244.6 ps mean at the slow corner (lane sign-off)
+     - 595 - 244.6 = 350.4 ps to the lane pins, which the tree reached at
+       278.0 ps (clock tree stage)
+     - 525.1 ps at the latest flop or macro (flat timing)
    * - ``axi_clk`` insertion
      - 714 ps
      - none, the lanes have no AXI clock
      - all
-     - 367.3 ps (flat timing)
+     - 396.9 ps (flat timing)
    * - ``core_clk`` skew
      - 100 ps
-     - 25 ps target, 15.2 ps (lane sign-off)
+     - 25 ps target, 19.9 ps (lane sign-off)
      - 25 ps target
-     - 21.2 ps (flat timing)
+     - 24.4 ps (flat timing)
    * - ``axi_clk`` skew
      - 100 ps
      - none
      - all
-     - 2.5 ps (flat timing)
+     - 1.5 ps (flat timing)
 
 In the lane the tree reaches the 4,997 flops and eight banks from the corner
-pin in up to six levels (clock tree stage). At the top the trunk runs from the root buffer at the pin north-east
+pin in up to seven levels (clock tree stage). At the top the trunk runs from the root buffer at the pin north-east
 through the band and east along the east-west channel to one leaf buffer at the
-channel crossing, which drives all four lane pins. In the routed top of the
-top sign-off its buffers stand at (7.8, 0), (68.1, 63.7) and (138.6, 100.7)
-um, and the leaf at (278.9, 104.8) um. The top's port registers
-see the clock at a mean of 412.2 ps for ``core_clk`` and 346.9 ps for
-``axi_clk`` at the slow corner (top sign-off), and the port budgets count from
-that mean.
+channel crossing, which drives all four lane pins. In the routed top its
+buffers stand at (0.1, 24.8), (105.4, 44.0) and (164.6, 108.3) um, and the
+leaf at (280.9, 104.8) um (final layout). The top's port registers see the clock at a mean of 490.0 ps for ``core_clk`` and
+370.8 ps for ``axi_clk`` at the slow corner (top sign-off), and the port
+budgets count from that mean.
 
 The tree builder clocks the divider as one more register, at the full
-insertion (458.4 ps), and the AXI tree would then add its own delay behind it.
+insertion (544.4 ps), and the AXI tree would then add its own delay behind it.
 The flow therefore moves the divider's clock pin up to the tree net whose
 arrival puts the AXI registers level with the rest of the block. In the clock
-tree stage this was the root net, at 39.1 ps against a target of 115.3 ps.
+tree stage this was the root net, at 59.9 ps against a target of 203.0 ps.
 ``clk_phase`` loads only the divider, so its window is given against ``clk`` at
 the pin (integration notes, section Clock and phase). Its path is part of the
 sign-off slack check, which passes, but no run reports the slack of that path
@@ -762,12 +776,15 @@ a lane cell's current flows from the bumps through the top's grid to the lane's
 M6 pins and then through the lane's own grid. The limit is therefore shared as
 1% for the lane, from its M6 pins to its rails, and 2% for the top, from the
 bumps to the lane pins and to its own rails. The top takes the larger share
-because its grid carries the current of the whole block, 276.6 mW, of which
-the four lanes draw 4 x 56.93 = 227.7 mW (top and lane sign-off). The lane's
+because its grid carries the current of the whole block, 276.9 mW at 1.1 GHz,
+of which the four lanes draw 4 x 57.0 = 227.9 mW, and 301.6 mW at 1.2 GHz
+(top and lane sign-off). The lane's
 analysis takes its M6 pins as ideal sources and the top's the bump feed points,
 and the top loads each lane with the power of the lane's own sign-off run.
 Macro power for the analysis is 3.0 mW for a 256x64 bank, 7.5 mW for a 256x256
-buffer and 6.0 mW for a 2048x39 table, so the drops are estimates.
+buffer and 6.0 mW for a 2048x39 table at 1.1 GHz, and 12/11 of each at
+1.2 GHz, so the drops are estimates. Each top configuration loads the lanes
+with the lane run of its own grade.
 
 The M8 and M9 straps first stood at a pitch of 21.6 um. With the lanes loaded
 the top's drop read 4.47%, so both layers were made four times as dense at the
@@ -783,21 +800,33 @@ sign-off record).
      - VSS
      - worst point
      - source
-   * - lane
+   * - lane, 1.1 GHz
      - 1%
-     - 0.56% (3.9 mV)
-     - 0.53% (3.7 mV)
-     - a clock buffer at (19.0, 15.4) um
+     - 0.42% (2.9 mV)
+     - 0.62% (4.3 mV)
+     - a clock buffer at (19.3, 6.2) um, an input buffer at (47.0, 99.4) um
      - lane sign-off
-   * - top
+   * - lane, 1.2 GHz
+     - 1%
+     - 0.46% (3.2 mV)
+     - 0.67% (4.7 mV)
+     - the same points
+     - lane sign-off
+   * - top, 1.1 GHz
      - 2%
      - 1.65% (11.6 mV)
      - 1.71% (12.0 mV)
      - over ``u_lane1`` at (368.5, 68.7) and (368.6, 65.2) um
      - top sign-off
-   * - both
+   * - top, 1.2 GHz
+     - 2%
+     - 1.80% (12.6 mV)
+     - 1.87% (13.1 mV)
+     - the same points
+     - top sign-off
+   * - both, 1.1 GHz and 1.2 GHz
      - 3%
-     - 2.21%
-     - 2.24%
+     - 2.07%, 2.26%
+     - 2.33%, 2.54%
      -
      - sum of the two, because no run analyses both levels together

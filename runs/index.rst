@@ -240,3 +240,69 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 94,314 um2
      - *Flat hold in shift: input repair against the whole block's reference*
+   * - 1.2 GHz timing of the release 1.1 layouts (``--only timing``, flat at 833 ps)
+     - both
+     - ``5c62b0f``
+     - timing only
+     - lane -49.6 ps, top -27.2 ps, flat -53.9 ps
+     - lane -512.6 ps, top -845.3 ps, flat -4,629.8 ps
+     - +11.6 ps (flat)
+     - 
+     - 
+     - 94,314 um2
+     - *The 1.2 GHz grade: the gap at 833 ps and closing on the same layouts*
+   * - synthesis and layout at 833 ps
+     - top
+     - ``5c62b0f``
+     - finish
+     - -54.3 ps (flow), -59.7 ps (flat)
+     - -2,373.7 ps (flow), -2,943.9 ps (flat)
+     - +14.3 ps (flow)
+     - 0
+     - 0
+     - 94,314 um2
+     - *The 1.2 GHz grade: the gap at 833 ps and closing on the same layouts*
+   * - synthesis and layout at 833 ps
+     - lane
+     - ``5c62b0f``
+     - finish
+     - +32.7 ps (flow)
+     - 0
+     - +11.9 ps (flow)
+     - 0
+     - 0
+     - 16,225 um2
+     - *The 1.2 GHz grade: the gap at 833 ps and closing on the same layouts*
+   * - ECO with hold repaired in both modes at once
+     - top
+     - ``5c62b0f``
+     - finish
+     - +3.7 ps (flow), -1.7 ps (flat)
+     - -10.2 ps (flat)
+     - +5.1 ps (ECO's view)
+     - 0
+     - 0
+     - 94,314 um2
+     - *The 1.2 GHz grade: the gap at 833 ps and closing on the same layouts*
+   * - the same with the 10 ps setup margin, ``--only timing`` of all four configurations
+     - both
+     - ``5c62b0f``
+     - GDS, timing checks passed
+     - 833 ps: top +1.3 ps, lane +37.4 ps, flat +2.8 ps; 909 ps: +77.3, +113.4, +78.8 ps
+     - 0
+     - top +3.1 ps, lane +11.4 ps, flat +5.9 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - *The 1.2 GHz grade: the gap at 833 ps and closing on the same layouts*
+   * - ``make signoff --record`` from a clean clone of ``e392157``, four configurations
+     - both
+     - ``5c62b0f``
+     - GDS, four SIGNOFF PASS, every own check passed
+     - 909 ps: lane +113.4 ps, top +77.3 ps; 833 ps: +37.4 ps, +1.3 ps
+     - 0
+     - lane +11.4 ps, top +3.1 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - *The 1.2 GHz grade: the gap at 833 ps and closing on the same layouts*
