@@ -21,7 +21,7 @@ Engine ports
      - in
      - 1
      -
-     - core clock, 909 ps; ``scan_clk`` in ``shift``
+     - core clock, 909 ps (1.1 GHz) or 833 ps (1.2 GHz); ``scan_clk`` in ``shift``
    * - ``clk_phase``
      - in
      - 1

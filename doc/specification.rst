@@ -116,8 +116,8 @@ lane's timing views, not against these budgets, and pass at both grades.
 The divider is one register beside the clock pin. It loads ``clk_phase`` on
 every rising edge of ``clk``, and its output is ``axi_clk``. The chip's clock
 controller drives ``clk_phase`` high in the ``core_clk`` cycle before each
-rising edge of its own 550 MHz clock, so the block's AXI clock rises in phase
-with the chip's on every second core edge. The divider has no reset, and
+rising edge of its own AXI clock (550 MHz, or 600 MHz at 1.2 GHz), so the
+block's AXI clock rises in phase with the chip's on every second core edge. The divider has no reset, and
 neither reset stops it. ``clk_phase`` is timed against ``clk`` at the block pin,
 not against the port registers (see the integration notes).
 
