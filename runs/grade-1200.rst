@@ -407,3 +407,31 @@ shift, the reset simulation, the router's count, the lane abstract,
 equivalence of both routed levels, the cycle comparison and every self-test.
 The DRC deck ran on 194 of the top's 966 windows, as the sign-off command
 draws them.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``8d6d1ce``, which adds the records of the runs above to
+commit ``e392157``. The clean clone of ``e392157`` was run with ``--record``,
+so its own ``runs/signoff.csv`` still holds the figures of release 1.1, and its
+``make signoff`` without that flag would fail ``record``. From a clean clone of
+``8d6d1ce``, ``make handoff`` exited 0 in 359 s and wrote
+``ibc_engine.func.sdc`` and ``ibc_engine.shift.sdc`` at 909 ps and
+``ibc_engine-1200.func.sdc`` and ``ibc_engine-1200.shift.sdc`` at 833 ps
+beside the other views. ``signoff run --release`` then passed for all four
+configurations, each with its ``record`` check against these records:
+
+.. code-block:: text
+
+   release ibc_lane exit 0 after 727 s
+   release ibc_lane-1200 exit 0 after 765 s
+   release ibc_engine exit 0 after 1730 s
+   release ibc_engine-1200 exit 0 after 1759 s
+   SIGNOFF PASS ibc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ibc_lane-1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ibc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ibc_engine-1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Not checked in these runs: the fakeram macros' insides (typical views, no
+layout), LVS devices, which ASAP7 has no deck for, and the DRC deck outside
+the 194 windows of the top that the sign-off command draws.

@@ -306,3 +306,14 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 94,314 um2
      - *The 1.2 GHz grade: the gap at 833 ps and closing on the same layouts*
+   * - release 1.2: ``make handoff`` and ``signoff run --release`` from a clean clone of ``8d6d1ce``
+     - both
+     - ``5c62b0f``
+     - GDS, four SIGNOFF PASS, ``record`` matched
+     - 909 ps: lane +113.4 ps, top +77.3 ps; 833 ps: +37.4 ps, +1.3 ps
+     - 0
+     - lane +11.4 ps, top +3.1 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - *The 1.2 GHz grade: the gap at 833 ps and closing on the same layouts*
