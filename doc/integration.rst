@@ -9,10 +9,11 @@ the chip are listed under `Hand-off views`_.
 
 The block is signed off at two grades on the same layouts: 1.1 GHz
 (``core_clk`` 909 ps) and 1.2 GHz (833 ps), see `Grades`_. Measured figures are
-from the layouts of RTL commit ``5c62b0f`` as signed off in the runs of release
-1.2 (layouts of commit ``c182704``, run record *The 1.2 GHz grade: the gap at
-833 ps and closing on the same layouts*). Each table names the run that made
-its figures:
+from the base layouts of RTL commit ``5c62b0f`` with spare cells, as signed
+off in the runs of release 1.3: ``make signoff`` from a clean clone of commit
+``e92d87e`` (run record *Spare cells and the first metal-only change*, section
+Release 1.3). Figures of stepping 2 are in `Steppings`_. Each table names the
+run that made its figures:
 
 .. list-table::
    :header-rows: 1
@@ -128,9 +129,9 @@ not checked on the resets, as in the block's constraints. The budgets are in
 ``tests/cases/handoff/chip.func.sdc``.
 
 The chip trial and the constraints run at each grade, with the constraints
-of that grade. The figures are from the hand-off check run (``make
-handoff-check`` on the layouts of commit ``c182704``, logs in
-``build/handoff_check/``).
+of that grade. The figures are from the hand-off check run of release 1.3 (``make
+handoff-check`` within ``make signoff`` from the clean clone of commit
+``e92d87e``, logs in ``build/handoff_check/``).
 
 .. list-table::
    :header-rows: 1
@@ -156,15 +157,16 @@ handoff-check`` on the layouts of commit ``c182704``, logs in
      - the chip netlist links to the abstract and the slow view, every port
        bit has a timing port, and every register on a timed pin meets setup
        and hold
-     - 1.1 GHz: worst setup +88.9 ps, worst hold +61.9 ps; 1.2 GHz: worst
-       setup +12.9 ps, worst hold +61.9 ps (all on the reconstruction inputs)
+     - 1.1 GHz: worst setup +98.3 ps, worst hold +48.2 ps; 1.2 GHz: worst
+       setup +22.3 ps, worst hold +48.2 ps (setup on the reconstruction inputs,
+       hold on the current-LCU inputs)
    * - chip timing, TT
      - the same with the typical view
-     - 1.1 GHz: +173.8 ps, +36.1 ps; 1.2 GHz: +97.8 ps, +36.1 ps
+     - 1.1 GHz: +190.5 ps, +30.3 ps; 1.2 GHz: +114.5 ps, +30.3 ps
    * - chip timing, FF
      - the same with the fast view
-     - 1.1 GHz: +218.3 ps, +20.4 ps; 1.2 GHz: +142.3 ps, +20.4 ps
-       (reconstruction inputs)
+     - 1.1 GHz: +237.9 ps, +19.3 ps; 1.2 GHz: +161.9 ps, +19.3 ps
+       (setup on the reconstruction inputs, hold on the current-LCU inputs)
    * - untimed pins
      - the pins without arcs in each timing view are exactly the ports that no
        path of the netlist reaches in ``func`` at SS
@@ -173,10 +175,10 @@ handoff-check`` on the layouts of commit ``c182704``, logs in
    * - constraints
      - both modes read onto the delivered netlists and parasitics, flat, find
        every name, leave no endpoint unconstrained, and meet timing
-     - 1.1 GHz: ``func`` setup +86.9 ps at SS and hold +11.9 ps at FF,
-       ``shift`` setup +389.6 ps at SS and hold +5.9 ps at FF; 1.2 GHz:
-       ``func`` setup +10.9 ps and hold +11.9 ps, ``shift`` setup +313.6 ps
-       and hold +5.9 ps
+     - 1.1 GHz: ``func`` setup +101.8 ps at SS and hold +11.6 ps at FF,
+       ``shift`` setup +463.8 ps at SS and hold +11.6 ps at FF; 1.2 GHz:
+       ``func`` setup +25.8 ps and hold +11.6 ps, ``shift`` setup +387.8 ps
+       and hold +11.6 ps
 
 ``make handoff-check-selftest`` damages one view at a time. The port check
 refused an abstract with ``cur_valid`` renamed, the same abstract with that pin
@@ -275,6 +277,54 @@ in), LEF, Liberty at SS, TT and FF, clock arrival files, netlists and SPEF of
 the top and the lane, the pin order file and the constraints. The lane's files
 are the same in both.
 
+Figures of stepping 2 from the runs of release 1.3 (``make signoff`` from the
+clean clone of commit ``e92d87e``), against stepping 1 in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 GHz
+     - 1.2 GHz
+     - run
+   * - worst setup, ``func`` at SS
+     - +90.0 ps (+91.5 ps), ``u_merge.u_output_fifo.count[3]`` into
+       ``u_registers.axi_rdata[1]``
+     - +14.0 ps (+15.5 ps), the same path
+     - top sign-off of ``ibc_engine-eco1`` and ``ibc_engine-eco1-1200``
+   * - worst hold, ``shift`` at FF
+     - +4.3 ps (+11.7 ps), ``axi_araddr[2]`` into ``u_registers.axi_rdata[2]``
+     - the same
+     - the same
+   * - mean clock arrival at the port registers, SS
+     - 386.8 ps ``core_clk`` (the same), 353.5 ps ``axi_clk`` (353.2 ps)
+     - the same
+     - the same
+   * - power, workload at TT
+     - 278.6 mW (278.5 mW)
+     - 303.4 mW (303.4 mW)
+     - the same
+   * - chip trial timing at SS, setup and hold
+     - +98.9 ps, +48.9 ps (+98.3 ps, +48.2 ps)
+     - +22.9 ps, +48.9 ps (+22.3 ps, +48.2 ps)
+     - ``make handoff-check-eco1``
+   * - chip trial timing at FF, hold
+     - +16.9 ps (+19.3 ps)
+     - the same
+     - ``make handoff-check-eco1``
+   * - constraints read flat, worst hold in ``shift`` at FF
+     - +3.3 ps (+11.6 ps)
+     - the same
+     - ``make handoff-check-eco1``
+   * - flat timing, setup at SS and hold
+     - +89.1 ps, +7.8 ps (+101.8 ps, +11.6 ps)
+     - +13.1 ps, +7.8 ps (+25.8 ps, +11.6 ps)
+     - ``make eco1-flat-timing``
+
+The hold slack of stepping 2 is smallest in ``shift``, from the input
+``axi_araddr[2]`` into the register file's read data, which the change
+rewired. In ``func`` its worst hold is that of stepping 1, +11.7 ps.
+
 Clock and phase
 ---------------
 
@@ -318,24 +368,24 @@ chip's.
      - ``axi_clk``
      - source
    * - mean clock arrival at the port registers, SS
-     - 490.0 ps
-     - 370.8 ps
+     - 386.8 ps
+     - 353.2 ps
      - top sign-off
    * - the same at TT and FF
-     - 374.1 ps, 308.8 ps
-     - 269.0 ps, 212.2 ps
+     - 293.6 ps, 241.2 ps
+     - 256.7 ps, 202.8 ps
      - top sign-off
    * - port registers off that mean, SS (limit 5% of the period)
-     - 9.1 ps
-     - 0.7 ps
+     - 10.5 ps
+     - 1.7 ps
      - top sign-off
    * - latest flop or macro of either level, SS (limit 595 ps core, 714 ps AXI)
-     - 525.1 ps
-     - 396.9 ps
+     - 426.7 ps
+     - 380.7 ps
      - flat timing
    * - skew across both levels, SS (limit 100 ps)
-     - 24.4 ps
-     - 1.5 ps
+     - 28.9 ps
+     - 3.8 ps
      - flat timing
 
 The AXI ports are timed against the block's ``axi_clk``, which rises on the
@@ -404,10 +454,11 @@ above). Insertion delay is not part of it.
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
 south edges (``flow/ibc_engine/settings.tcl``). With these budgets the worst
-setup slack in ``func`` at the slow corner is +77.3 ps at 1.1 GHz and +1.3 ps
-at 1.2 GHz, both on the reconstruction input ``rec_data[76]``, and the worst
-hold slack +3.1 ps in ``shift`` at the fast corner, on a scan link of the
-register file (top sign-off).
+setup slack in ``func`` at the slow corner is +91.5 ps at 1.1 GHz and +15.5 ps
+at 1.2 GHz, both on the reconstruction input ``rec_data[116]``, and the worst
+hold slack +11.7 ps at the fast corner in both modes, on the scan link from
+``u_recon.port_data[94]`` into ``u_hash.u_block_table.write_kept[15]`` (top
+sign-off).
 
 Resets and start-up
 -------------------
@@ -446,8 +497,8 @@ The order is as follows:
    simulation ``cur_ready`` first rises in cycle 2,061.
 4. The first LCU after a core reset must be a picture start.
 
-The worst recovery slack of either reset at its synchronizers is +380.5 ps at
-1.1 GHz and +304.5 ps at 1.2 GHz at the slow corner (top sign-off).
+The worst recovery slack of either reset at its synchronizers is +462.1 ps at
+1.1 GHz and +386.1 ps at 1.2 GHz at the slow corner (top sign-off).
 
 Streams
 -------
@@ -501,12 +552,12 @@ over the die onto the top's M9 straps, which are the block's supply pins.
      - each lane
      - source
    * - ``func`` at 1.1 GHz, typical corner, sustained workload
-     - 276.9 mW
-     - 57.0 mW
+     - 278.5 mW
+     - 57.2 mW
      - top sign-off (run ``workload``), lane sign-off (run ``basic``)
    * - ``func`` at 1.2 GHz, the same
-     - 301.6 mW
-     - 62.0 mW
+     - 303.4 mW
+     - 62.3 mW
      - the same runs of the 1.2 GHz configurations
    * - ``shift``
      - not measured
@@ -521,8 +572,8 @@ The power of the fakeram models is only what their timing views and the
 macro powers assumed for the analysis (3.0 mW a bank, 7.5 mW a buffer, 6.0 mW
 a hash table at 1.1 GHz, 12/11 of that at 1.2 GHz) state, so these figures are
 estimates. Glitch power is not counted. Each top's figure counts its own
-grade's lane run, four times: 227.9 mW of the 276.9 mW at 1.1 GHz and 248.2 mW
-of the 301.6 mW at 1.2 GHz.
+grade's lane run, four times: 228.9 mW of the 278.5 mW at 1.1 GHz and 249.2 mW
+of the 303.4 mW at 1.2 GHz.
 
 The static drop limit is 3% per rail, from the bumps to any cell of either
 level. The drops of the two levels add, so the limit is shared between them.
@@ -615,11 +666,11 @@ its data. The reset synchronizers and the divider stay out of the chains.
      - 25,598 flops in all
      - both placement stages
 
-In ``shift`` the worst setup slack is +3,306.1 ps at the slow corner
-(``axi_wvalid`` into the register file) and the worst hold slack +3.1 ps at
-the fast corner, on the scan link from ``u_cur_buffer.next_width[11]`` into
-``u_registers.cfg_control[1]`` (top sign-off, the same at both grades). Flat
-timing reads +5.9 ps in ``shift`` at the fast corner, on the same link. Capture, with
+In ``shift`` the worst setup slack is +3,357.0 ps at the slow corner
+(``axi_wvalid`` into the register file) and the worst hold slack +11.7 ps at
+the fast corner, on the scan link from ``u_recon.port_data[94]`` into
+``u_hash.u_block_table.write_kept[15]`` (top sign-off, the same at both
+grades). Flat timing reads +11.6 ps in ``shift`` at the fast corner. Capture, with
 ``test_mode`` high and ``scan_en`` low, is not a constrained mode, and no run
 has timed it.
 

@@ -396,9 +396,9 @@ added or removed to move either figure.
      - 17,000
 
 The requirements estimate about 110,000 instances as placed in the whole block.
-The final layouts hold the cells below, counted in the runs of release 1.2 (run
-record *The 1.2 GHz grade: the gap at 833 ps and closing on the same
-layouts*). Placed cells are the sign-off command's
+The final layouts hold the cells below, counted in the runs of release 1.3 (run
+record *Spare cells and the first metal-only change*, section Release 1.3;
+the totals with taps, fill and macros are the components of the final DEFs). Placed cells are the sign-off command's
 ``placed_cells``, standard cells other than taps and fill, and the whole block
 counts the top once and each lane four times.
 
@@ -409,14 +409,14 @@ counts the top once and each lane four times.
      - placed cells
      - with taps, fill and macros
    * - ``ibc_lane``
-     - 19,542
-     - 58,080
+     - 19,320
+     - 58,127
    * - ``ibc_engine`` (own)
-     - 33,753
-     - 94,478
+     - 34,823
+     - 95,022
    * - whole block
-     - 111,921, and 36 SRAM macros
-     - 326,794
+     - 112,103, and 36 SRAM macros
+     - 327,526
 
 Spare cells
 -----------
@@ -800,8 +800,9 @@ pin in up to seven levels (clock tree stage). At the top the trunk runs from the
 through the band and east along the east-west channel to one leaf buffer at the
 channel crossing, which drives all four lane pins. In the routed top its
 buffers stand at (0.1, 24.8), (105.4, 44.0) and (164.6, 108.3) um, and the
-leaf at (280.9, 104.8) um (final layout). The top's port registers see the clock at a mean of 490.0 ps for ``core_clk`` and
-370.8 ps for ``axi_clk`` at the slow corner (top sign-off), and the port
+leaf at (280.9, 104.8) um (final layout of release 1.2). The top's port
+registers see the clock at a mean of 386.8 ps for ``core_clk`` and 353.2 ps
+for ``axi_clk`` at the slow corner (top sign-off of release 1.3), and the port
 budgets count from that mean.
 
 The tree builder clocks the divider as one more register, at the full
@@ -868,9 +869,9 @@ a lane cell's current flows from the bumps through the top's grid to the lane's
 M6 pins and then through the lane's own grid. The limit is therefore shared as
 1% for the lane, from its M6 pins to its rails, and 2% for the top, from the
 bumps to the lane pins and to its own rails. The top takes the larger share
-because its grid carries the current of the whole block, 276.9 mW at 1.1 GHz,
-of which the four lanes draw 4 x 57.0 = 227.9 mW, and 301.6 mW at 1.2 GHz
-(top and lane sign-off). The lane's
+because its grid carries the current of the whole block, 278.5 mW at 1.1 GHz,
+of which the four lanes draw 4 x 57.2 = 228.9 mW, and 303.4 mW at 1.2 GHz
+(top and lane sign-off of release 1.3). The lane's
 analysis takes its M6 pins as ideal sources and the top's the bump feed points,
 and the top loads each lane with the power of the lane's own sign-off run.
 Macro power for the analysis is 3.0 mW for a 256x64 bank, 7.5 mW for a 256x256
