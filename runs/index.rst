@@ -365,9 +365,31 @@ detailed router's violations; the sign-off deck's result is in the record.
      - top
      - patched
      - GDS, every own check passed
-     - flow 833 ps +13.1 ps; flat +94.4 ps (909), +18.4 ps (833)
+     - flow 833 ps +13.1 ps; flat +89.1 ps (909), +13.1 ps (833)
      - 0
-     - +12.4 ps (flow), +6.8 ps (flat, ``shift`` at FF)
+     - +12.4 ps (flow), +7.8 ps (flat, ``shift`` at FF)
+     - 0
+     - 0
+     - 94,314 um2
+     - *Spare cells and the first metal-only change*
+   * - ``make signoff --record`` from a clean clone of ``e92d87e``, six configurations
+     - both
+     - ``5c62b0f`` and patched
+     - GDS, six SIGNOFF PASS, every own check passed
+     - 909 ps: lane +112.1 ps, top +91.5 ps, stepping 2 +90.0 ps; 833 ps: +36.1 ps, +15.5 ps, +14.0 ps; flat +101.8, +25.8, stepping 2 +89.1, +13.1 ps
+     - 0
+     - lane +11.2 ps, top +11.7 ps, stepping 2 +4.3 ps; flat +11.6 ps, +7.8 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - *Spare cells and the first metal-only change*
+   * - release 1.3: ``make handoff`` and ``signoff run --release`` in the same clean clone of ``e92d87e``, six configurations
+     - both
+     - ``5c62b0f`` and patched
+     - GDS, six SIGNOFF PASS, ``record`` matched
+     - 909 ps: lane +112.1 ps, top +91.5 ps, stepping 2 +90.0 ps; 833 ps: +36.1 ps, +15.5 ps, +14.0 ps
+     - 0
+     - lane +11.2 ps, top +11.7 ps, stepping 2 +4.3 ps
      - 0
      - 0
      - 94,314 um2

@@ -50,6 +50,23 @@ ibc_engine-eco1,setup_slack_ns,0.089974
 ibc_engine-eco1,synth_cells,16843
 ibc_engine-eco1,timed_endpoints,28082
 ibc_engine-eco1,wire_length_um,453830
+ibc_engine-eco1-1200,bench_candidate_cycles,16
+ibc_engine-eco1-1200,bench_lcu_cycles,34866
+ibc_engine-eco1-1200,bench_lcu_evaluations,8704
+ibc_engine-eco1-1200,cell_area_um2,4969.96
+ibc_engine-eco1-1200,core_area_um2,94314.2
+ibc_engine-eco1-1200,die_area_um2,94314.2
+ibc_engine-eco1-1200,excepted_endpoints,64
+ibc_engine-eco1-1200,exceptions,14
+ibc_engine-eco1-1200,hold_slack_ns,0.004326
+ibc_engine-eco1-1200,lane_busy_cycles,139264
+ibc_engine-eco1-1200,max_delays_ns,0.833
+ibc_engine-eco1-1200,period_ns,0.833
+ibc_engine-eco1-1200,power_mw,303.393
+ibc_engine-eco1-1200,setup_slack_ns,0.013974
+ibc_engine-eco1-1200,synth_cells,16843
+ibc_engine-eco1-1200,timed_endpoints,28082
+ibc_engine-eco1-1200,wire_length_um,453830
 ibc_lane,bench_row_latency_cycles,6
 ibc_lane,cell_area_um2,3426.61
 ibc_lane,core_area_um2,16225.1

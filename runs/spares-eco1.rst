@@ -133,7 +133,8 @@ Checks of the changed top
    * - reset simulation (``eco1-xprop``)
      - PASS, 2,454 cycles, no unknown control output
    * - flat timing with the base lanes (``eco1-flat-timing``)
-     - PASS at 909 and 833 ps
+     - PASS: setup +89.1 ps at 909 ps and +13.1 ps at 833 ps, hold +7.8 ps
+       (``shift`` at FF) at both
    * - equivalence with the patched RTL (``eco1-equivalence``)
      - EQUIVALENT
    * - compare with the base (``eco1-compare``) and its self-test
@@ -185,7 +186,179 @@ minutes, every self-test refusing its bad input.
 The changed top's whole run with ``--record``, ``ibc_engine-eco1``: SIGNOFF
 PASS, 30 passed, setup +90.0 ps, hold +4.3 ps, 278.6 mW, drop 1.72%,
 ``frozen`` with no cell added, removed, resized or moved and 255 nets
-rerouted. ``ibc_engine-eco1-1200`` has had no whole run. A ``make -n signoff``
+rerouted. ``ibc_engine-eco1-1200`` had no whole run at that point (see
+`Release 1.3`_). A ``make -n signoff``
 ran the sign-off loop, because its recipe line holds ``$(MAKE)``, so a second
 whole run of ``ibc_lane`` (PASS, on the same ``final.def``) overlapped the
 changed top's run, and a run of ``ibc_lane-1200`` was stopped part way.
+
+Release 1.3
+-----------
+
+Commit ``e92d87e`` was cloned afresh with an empty ``build/``, and ``make
+signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` ran in it alone on the 15
+cores. It built the platform, both levels and the changed top from the
+committed files, ran the six configurations whole with ``--record``, one at a
+time, the lanes first and stepping 2 last, and then every own check. It exited
+0 after 9,796 s (163 minutes).
+
+.. code-block:: text
+
+   SIGNOFF PASS ibc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ibc_lane-1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ibc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ibc_engine-1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ibc_engine-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS ibc_engine-eco1-1200: 30 passed; not applicable: antenna, rebuilt, faults, record
+   handoff-check: every check passed
+
+The final DEFs of the lane, the base top and the changed top equal those of
+the working build byte for byte (sha256 ``202004f8...``, ``879bcfe3...`` and
+``3382a5b7...``). The GDS files of both levels differ from the working build's
+only in the date fields of their library and structure headers: with those
+zeroed, both hash the same.
+
+Figures of these runs against release 1.2 (commit ``8d6d1ce``, the records of
+``make signoff`` of ``e392157``). Setup at SS, hold the worst of SS and FF,
+power of the workload at TT, drop the worse rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup, 1.2 then 1.3
+     - hold
+     - power
+     - drop
+     - wire length
+   * - ``ibc_lane``
+     - +113.4 ps, +112.1 ps
+     - +11.4 ps, +11.2 ps
+     - 57.0 mW, 57.2 mW
+     - 0.62%, 0.69%
+     - 176,663 um, 180,178 um
+   * - ``ibc_lane-1200``
+     - +37.4 ps, +36.1 ps
+     - +11.4 ps, +11.2 ps
+     - 62.0 mW, 62.3 mW
+     - 0.67%, 0.75%
+     - the same
+   * - ``ibc_engine``
+     - +77.3 ps, +91.5 ps
+     - +3.1 ps, +11.7 ps
+     - 276.9 mW, 278.5 mW
+     - 1.71%, 1.72%
+     - 435,298 um, 451,846 um
+   * - ``ibc_engine-1200``
+     - +1.3 ps, +15.5 ps
+     - +3.1 ps, +11.7 ps
+     - 301.6 mW, 303.4 mW
+     - 1.87%, 1.88%
+     - the same
+   * - ``ibc_engine-eco1``
+     - new: +90.0 ps
+     - +4.3 ps
+     - 278.6 mW
+     - 1.72%
+     - 453,830 um
+   * - ``ibc_engine-eco1-1200``
+     - new: +14.0 ps
+     - +4.3 ps
+     - 303.4 mW
+     - 1.88%
+     - the same
+
+The top's timed endpoints rose from 27,912 to 28,060 with the spare flops, and
+to 28,082 in stepping 2. The top's repair after routing now aims at 25 ps,
+which gave the base top its extra setup slack.
+
+Own checks of the same run, release 1.2 against 1.3 (the changed top in the
+last column):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.2
+     - release 1.3, base
+     - release 1.3, stepping 2
+   * - flat timing, setup at 909 ps and 833 ps
+     - +78.8 ps, +2.8 ps
+     - +101.8 ps, +25.8 ps
+     - +89.1 ps, +13.1 ps
+   * - flat timing, worst hold (``shift`` at FF)
+     - +5.9 ps
+     - +11.6 ps
+     - +7.8 ps
+   * - hand-off check, chip timing at SS, setup at 909 ps and 833 ps
+     - +88.9 ps, +12.9 ps
+     - +98.3 ps, +22.3 ps
+     - +98.9 ps, +22.9 ps
+   * - hand-off check, chip timing at FF, hold
+     - +20.4 ps
+     - +19.3 ps
+     - +16.9 ps
+   * - hand-off check, constraints read flat, worst hold (``shift`` at FF)
+     - +5.9 ps
+     - +11.6 ps
+     - +3.3 ps
+   * - scan shift
+     - 4 and 20 chains
+     - 4 and 20 chains
+     - 20 chains
+   * - reset simulation, RTL, synthesized and placed netlists
+     - no unknown control output
+     - lane 405 cycles and top 2,454 cycles, no unknown control output
+     - 2,454 cycles, no unknown control output
+   * - equivalence of the routed netlists with their RTL
+     - EQUIVALENT
+     - EQUIVALENT
+     - EQUIVALENT (with the renamed copy)
+   * - cycle comparison with commit ``5c62b0f``
+     - 22 of 22 runs equal
+     - 22 of 22 runs equal
+     - 22 runs, 616,196 cycles; only 7 ``ID`` and 2 ``STATUS`` reads
+       differ, as allowed
+
+Every self-test of the same run refused its bad input (spares on a gated
+clock, flat timing with eight times the lanes' wire load, the router's count,
+the abstract, the hand-off views, equivalence, both cycle comparisons, the
+compare and the splice of stepping 2).
+
+In the same clone, ``make handoff`` then exited 0 after 21 s: the own checks
+had already written the views of both steppings, ``build/handoff/`` and
+``build/handoff/eco1/``, with the constraints of both grades. ``signoff run
+--release -j 12`` followed for each configuration, one at a time, each
+comparing its figures with the records that ``--record`` had just written:
+
+.. code-block:: text
+
+   make handoff exit 0 after 21 s
+   release ibc_lane exit 0 after 654 s
+   release ibc_lane-1200 exit 0 after 695 s
+   release ibc_engine-eco1 exit 0 after 1676 s
+   release ibc_engine-eco1-1200 exit 0 after 1694 s
+   release ibc_engine exit 0 after 1441 s
+   release ibc_engine-1200 exit 0 after 1552 s
+   SIGNOFF PASS ibc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ibc_lane-1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ibc_engine-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ibc_engine-eco1-1200: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ibc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ibc_engine-1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each ``record`` check passed: 15 of 15 items for the lanes, 19 of 19 for
+the tops and for stepping 2.
+
+Compared with release 1.2, the base top's clock arrives earlier: the mean
+``core_clk`` arrival at its port registers at SS is 386.8 ps against 490.0 ps,
+and ``axi_clk`` 353.2 ps against 370.8 ps (top sign-off, ``clocks``), and the
+reference arrival of the hand-off's clock file at SS is 369.6 ps against
+447.0 ps. A chip that takes release 1.3 balances its port registers to the new
+clock files.
+
+Release 1.3 is commit ``e92d87e``; the commits after it add only documents
+and these records. Not checked
+in these runs: the fakeram macros' insides (typical views, no layout), LVS
+devices, for which ASAP7 has no deck, and the DRC deck outside the windows of
+the top that the sign-off command draws.
