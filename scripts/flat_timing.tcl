@@ -56,6 +56,20 @@ if {$corner eq "SS"} {
         $setup [total_negative_slack -max]]
 }
 
+# worst slack of the paths that each clock captures
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {[llength [get_property $clock sources]] == 0} continue
+    foreach {check min_max} {hold min setup max} {
+        if {$check eq "setup" && $corner ne "SS"} continue
+        set paths [find_timing_paths -path_group $name -path_delay $min_max -group_path_count 1]
+        if {[llength $paths] == 0} continue
+        set slack [get_property [lindex $paths 0] slack]
+        verdict $check/$mode/$corner/$name [expr {$slack >= 0}] [format "worst %s slack %.1f ps, to %s" $check $slack \
+            [get_full_name [get_property [lindex $paths 0] endpoint]]]
+    }
+}
+
 # insertion and skew at the slow corner
 # Every register and macro clock pin of both levels counts, with the late
 # arrival of its rising edge. The divider is left out, because its output is
