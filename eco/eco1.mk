@@ -145,12 +145,17 @@ eco1-gds: eco1-finish gds-lane
 	$(call stream_gds,$(ECO1_DIR),$(ENGINE_MACROS),$(LANE_DIR)/final.gds)
 
 # what differs from the base: no cell, pin or unlisted net, and the masks
+# The changed nets are counted by what they keep, and an input left without a
+# driver on any of them fails.
+ECO1_CELL_LEFS = $(CELL_LEFS) $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(LANE_DIR)/ibc_lane.lef
+
 eco1-compare: eco1-route
-	@python3 scripts/eco_compare.py $(ECO1_BASE)/final.def $(ECO1_DIR)/final.def $(ECO1_DIR)/nets.txt --lef $(ECO1_TECH_LEF)
+	@python3 scripts/eco_compare.py $(ECO1_BASE)/final.def $(ECO1_DIR)/final.def $(ECO1_DIR)/nets.txt --lef $(ECO1_TECH_LEF) \
+		--cells $(ECO1_CELL_LEFS)
 
 eco1-compare-selftest: eco1-route
 	@python3 scripts/eco_compare.py $(ECO1_BASE)/final.def $(ECO1_DIR)/final.def $(ECO1_DIR)/nets.txt \
-		--lef $(ECO1_TECH_LEF) --self-test
+		--lef $(ECO1_TECH_LEF) --cells $(ECO1_CELL_LEFS) --self-test
 	@python3 scripts/eco_splice.py $(ECO1_DIR)/patched.def $(ECO1_DIR)/routed.def $(ECO1_DIR)/nets.txt \
 		$(ECO1_DIR)/final.def --lef $(ECO1_TECH_LEF) --self-test
 

@@ -10,6 +10,7 @@ import sys
 from eco_splice import (Tech, WiringError, def_items, def_units_and_rules, head_text, layer_usage, masks_of,
                         net_widths, read_names, shift_x, split_net, text_digest, wiring_shapes, wiring_words)
 
+CONNECTION = re.compile(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)")
 PLACEMENT = re.compile(r"\+ (PLACED|FIXED|COVER|FIRM|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\S+))?")
 SHOWN = 10
 
@@ -56,6 +57,66 @@ def read_layout(path, keep=lambda name: False):
     return layout, kept
 
 
+def read_directions(paths):
+    """Pin directions of every macro in the cell and block LEFs."""
+    directions = {}
+    for path in paths:
+        macro = pin = None
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro, pin] = words[1].rstrip(";")
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = pin = None
+    return directions
+
+
+def listed_kinds(final, kept, names, directions):
+    """Sort the listed nets of the final layout by what is left on them; name any input without a driver."""
+    kinds = collections.Counter()
+    problems = []
+    for name in names:
+        lines = kept.get(name)
+        if lines is None:
+            problems.append(f"listed net {name}: not in the final layout")
+            continue
+        head, wiring = split_net(lines)
+        drivers = inputs = 0
+        unknown = []
+        for instance, pin in CONNECTION.findall(head_text(head)):
+            if instance == "PIN":
+                match = re.search(r"\+ DIRECTION (\w+)", final.pins.get(pin, ""))
+                direction = {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(match.group(1)) if match else None
+            else:
+                direction = directions.get((final.components.get(instance, (None,))[0], pin))
+            if direction == "OUTPUT":
+                drivers += 1
+            elif direction == "INPUT":
+                inputs += 1
+            else:
+                unknown.append(f"{instance}/{pin}")
+        if unknown:
+            problems.append(f"listed net {name}: pins of unknown direction {' '.join(unknown[:SHOWN])}")
+        elif inputs and drivers != 1:
+            problems.append(f"listed net {name}: {inputs} inputs with {drivers} drivers")
+        elif inputs and not wiring:
+            problems.append(f"listed net {name}: {inputs} inputs and no wiring")
+        elif inputs:
+            kinds["routed"] += 1
+        elif drivers:
+            kinds["driver only"] += 1
+        else:
+            kinds["no pin"] += 1
+    return kinds, problems
+
+
 def net_shapes(lines, tech, defaults, rules):
     head, wiring = split_net(lines)
     if not wiring:
@@ -63,7 +124,7 @@ def net_shapes(lines, tech, defaults, rules):
     return wiring_shapes(wiring_words(wiring), tech, net_widths(head_text(head), defaults, rules))
 
 
-def compare(base_path, final_path, names, tech):
+def compare(base_path, final_path, names, tech, directions):
     """Return (problems, notes, per-layer counts of removed and added shapes, via names touched)."""
     listed = set(names)
     problems = []
@@ -127,6 +188,13 @@ def compare(base_path, final_path, names, tech):
         notes.append(f"nets not listed: {len(base.nets) - len(listed & set(base.nets))} unchanged")
     notes.append(f"listed nets: {len([name for name in differ if name in listed])} of {len(listed)} differ")
 
+    # what each listed net keeps: routed, no pin at all, or a driver's output alone
+    kinds, open_inputs = listed_kinds(final, final_kept, names, directions)
+    problems += open_inputs
+    if not open_inputs:
+        notes.append(f"listed nets: {kinds['routed']} routed with a driver and inputs, {kinds['no pin']} with no pin, "
+                     f"{kinds['driver only']} with a driver's output alone; no input without a driver")
+
     # wiring of every net that differs
     if unlisted:
         wanted = set(unlisted)
@@ -165,9 +233,10 @@ def report(problems, notes, removed, added, vias, tech):
     print("eco_compare: " + ("FAIL" if problems else "PASS"))
 
 
-def damage(source, target, listed):
-    """Copy a DEF with one unlisted net's first wire moved by a track and one component moved by a site."""
-    net = component = None
+def damage(source, target, listed, directions, masters):
+    """Copy a DEF with one unlisted net's first wire moved by a track, one component moved by a site and one
+    listed net's driver taken off."""
+    net = component = cut = None
     with open(target, "w") as out:
         for section, name, lines in def_items(source):
             if component is None and section == "COMPONENTS" and name is not None:
@@ -183,8 +252,18 @@ def damage(source, target, listed):
                         lines[index] = shift_x(line, 36)
                         net = name
                         break
+            elif cut is None and section == "NETS" and name in listed:
+                head, wiring = split_net(lines)
+                text = head_text(head)
+                pins = CONNECTION.findall(text)
+                outputs = [pin for pin in pins if directions.get((masters.get(pin[0]), pin[1])) == "OUTPUT"]
+                if outputs and len(pins) > 1:
+                    instance, pin = outputs[0]
+                    lines = [re.sub(rf"\( {re.escape(instance)} {re.escape(pin)} \)", "", line) for line in head]
+                    lines += wiring
+                    cut = name
             out.writelines(lines)
-    return net, component
+    return net, component, cut
 
 
 def main():
@@ -193,31 +272,36 @@ def main():
     parser.add_argument("final")
     parser.add_argument("nets")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--cells", nargs="+", required=True, help="cell and block LEFs, for pin directions")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
 
     tech = Tech(args.lef)
     names = read_names(args.nets)
+    directions = read_directions(args.cells)
 
     if args.self_test:
         damaged = os.path.join(os.path.dirname(os.path.abspath(args.final)), "eco_compare_selftest.def")
-        net, component = damage(args.final, damaged, set(names))
-        problems, *_ = compare(args.base, damaged, names, tech)
+        masters = {name: entry[0] for name, entry in read_layout(args.final)[0].components.items()}
+        net, component, cut = damage(args.final, damaged, set(names), directions, masters)
+        problems, *_ = compare(args.base, damaged, names, tech, directions)
         os.unlink(damaged)
         net_caught = any(problem.startswith("nets not listed") and f" {net}" in problem for problem in problems)
         component_caught = any(problem.startswith("components") and f" {component} " in f" {problem} "
                                for problem in problems)
-        if net and component and net_caught and component_caught:
-            print(f"selftest PASS: the compare refused a layout with a wire of {net} and the cell {component} moved")
+        cut_caught = any(problem.startswith(f"listed net {cut}: ") and "drivers" in problem for problem in problems)
+        if net and component and cut and net_caught and component_caught and cut_caught:
+            print(f"selftest PASS: the compare refused a layout with a wire of {net} and the cell {component} moved "
+                  f"and the driver of {cut} taken off")
             for problem in problems:
                 print("  " + problem)
             return 0
         print(f"selftest FAIL: a wire of {net} moved caught {net_caught}, the cell {component} moved "
-              f"caught {component_caught}")
+              f"caught {component_caught}, the driver of {cut} taken off caught {cut_caught}")
         return 1
 
     try:
-        problems, notes, removed, added, vias = compare(args.base, args.final, names, tech)
+        problems, notes, removed, added, vias = compare(args.base, args.final, names, tech, directions)
     except WiringError as error:
         print(f"FAIL eco/{error}")
         print("eco_compare: FAIL")
