@@ -492,24 +492,37 @@ CI_DIR := $(BUILD)/ci
 
 # The checks of every landing. The mutant draw runs once each bench passes.
 # Checks of routed layouts run in make signoff, among the own checks.
-CI_JOBS ?= 12
+# Three independent chains run side by side: the sign-off command's bench
+# checks, which take most cores, the simulations of one thread each, and the
+# flow through placement. Each chain keeps its own order, so its makes run
+# with one job.
+CI_JOBS ?= 10
+
+.PHONY: ci ci-benches ci-simulations ci-flow
 
 ci: tool-check
-	python3 tests/test_model.py
+	@$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-benches ci-simulations ci-flow
+
+ci-benches:
 	signoff run signoff/ibc_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/ibc_lane
 	signoff run signoff/ibc_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/ibc_engine
+
+ci-simulations:
+	python3 tests/test_model.py
 	signoff run signoff/ibc_lane-1200.toml --only lock,design --out $(CI_DIR)/ibc_lane-1200
 	signoff run signoff/ibc_engine-1200.toml --only lock,design --out $(CI_DIR)/ibc_engine-1200
-	$(MAKE) eco1-sources
-	signoff run signoff/ibc_engine-eco1.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/ibc_engine-eco1
+	$(MAKE) -j 1 eco1-sources
+	signoff run signoff/ibc_engine-eco1.toml --only lock,design,bench -j 2 --out $(CI_DIR)/ibc_engine-eco1
 	signoff run signoff/ibc_engine-eco1-1200.toml --only lock,design --out $(CI_DIR)/ibc_engine-eco1-1200
-	$(MAKE) cycle-compare cycle-compare-selftest eco1-cycle-compare eco1-cycle-compare-selftest
-	$(MAKE) bench-p8 bench-lane-p8 xprop-rtl xprop-selftest
-	$(MAKE) place-check-lane place-check-selftest place-engine spares-selftest
-	$(MAKE) equivalence-lane-placed
-	$(MAKE) check-256x128 check-256x128-selftest
-	$(MAKE) floorplan-check floorplan-check-selftest
-	$(MAKE) early-lane early-engine
+	$(MAKE) -j 1 cycle-compare cycle-compare-selftest eco1-cycle-compare eco1-cycle-compare-selftest
+	$(MAKE) -j 1 bench-p8 bench-lane-p8 xprop-rtl xprop-selftest
+
+ci-flow:
+	$(MAKE) -j 1 place-check-lane place-check-selftest place-engine spares-selftest
+	$(MAKE) -j 1 equivalence-lane-placed
+	$(MAKE) -j 1 check-256x128 check-256x128-selftest
+	$(MAKE) -j 1 floorplan-check floorplan-check-selftest
+	$(MAKE) -j 1 early-lane early-engine
 
 # The placed lane must have every endpoint constrained, every constraint
 # matching, legal macros and every supply pin connected.
