@@ -237,8 +237,8 @@ own-checks:
 		xprop route-report route-report-selftest abstract-check abstract-check-selftest handoff-check handoff-check-selftest \
 		equivalence-lane equivalence-engine equivalence-selftest cycle-compare cycle-compare-selftest \
 		spares-check-lane spares-check-engine spares-selftest eco1-scan-shift eco1-xprop eco1-flat-timing \
-		eco1-equivalence eco1-compare eco1-compare-selftest handoff-check-eco1 eco1-cycle-compare \
-		eco1-cycle-compare-selftest; do \
+		eco1-vt-share eco1-equivalence eco1-compare eco1-compare-selftest handoff-check-eco1 eco1-cycle-compare \
+		eco1-cycle-compare-selftest eco1-bench-selftest; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -514,6 +514,7 @@ ci-simulations:
 	$(MAKE) -j 1 eco1-sources
 	signoff run signoff/ibc_engine-eco1.toml --only lock,design,bench -j 2 --out $(CI_DIR)/ibc_engine-eco1
 	signoff run signoff/ibc_engine-eco1-1200.toml --only lock,design --out $(CI_DIR)/ibc_engine-eco1-1200
+	$(MAKE) -j 1 eco1-bench-selftest
 	$(MAKE) -j 1 cycle-compare cycle-compare-selftest eco1-cycle-compare eco1-cycle-compare-selftest
 	$(MAKE) -j 1 bench-p8 bench-lane-p8 xprop-rtl xprop-selftest
 

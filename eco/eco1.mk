@@ -114,6 +114,31 @@ eco1-cycle-compare-selftest: eco1-sources eco1-cycle-traces
 		|| { echo "selftest FAIL: the cycle comparison did not fail on res_valid"; exit 1; }
 	@echo "selftest PASS: the cycle comparison refused stepping 2 with STATUS bit 3 or the first result word changed"
 
+# The stepping 2 bench must refuse a top that takes the surplus flag into
+# STATUS one core cycle late. Only the flag runs that read it at the edges
+# where it changes are made, and each of them must fail on the flag.
+ECO1_BENCH_SELFTEST := $(ECO1_DIR)/bench_selftest
+ECO1_BENCH_SELFTEST_RTL := $(patsubst rtl/%,$(ECO1_BENCH_SELFTEST)/rtl/%,$(ENGINE_RTL))
+ECO1_BENCH_SELFTEST_RUNS := flag_rows flag_clear flag_meet
+
+.PHONY: eco1-bench-selftest
+
+eco1-bench-selftest: SIM_THREADS = 1
+eco1-bench-selftest: eco1-sources
+	@rm -rf $(ECO1_BENCH_SELFTEST) && mkdir -p $(ECO1_BENCH_SELFTEST)
+	@cp -r $(ECO1_SRC)/rtl $(ECO1_BENCH_SELFTEST)/rtl
+	@python3 scripts/surplus_late.py $(ECO1_SRC)/rtl/engine/axi_regfile.sv $(ECO1_BENCH_SELFTEST)/rtl/engine/axi_regfile.sv
+	@printf '%s\n' $(CYCLE_CELLS) $(sort $(wildcard tb/models/*.sv)) $(ECO1_BENCH_SELFTEST_RTL) \
+		$(ECO1_SRC)/tb/engine/ibc_engine_tb.sv > $(ECO1_BENCH_SELFTEST)/files.f
+	@for run in $(ECO1_BENCH_SELFTEST_RUNS); do \
+		log=$(ECO1_BENCH_SELFTEST)/$$run.log; \
+		$(call simulate,$(ECO1_BENCH_SELFTEST)/files.f,ibc_engine_tb,$$log,+test=$$run +period_ns=0.909) > /dev/null; \
+		grep -q '^BENCH FAIL' $$log && grep -q '^ERROR cycle [0-9]*: .*surplus' $$log \
+			|| { echo "selftest FAIL: run $$run passed stepping 2 with the surplus flag read one core cycle late ($$log)"; exit 1; }; \
+		echo "$$run: $$(grep -m 1 '^ERROR cycle' $$log)"; \
+	done
+	@echo "selftest PASS: the bench refused stepping 2 with the surplus flag read one core cycle late"
+
 ECO1_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # The changed nets may use the signal layers of the base top. On M2 to M4
@@ -164,7 +189,7 @@ eco1-compare-selftest: eco1-route
 # members already, so the chain records of the base placement hold.
 ECO1_SIM := $(SIM_DIR)/eco1
 
-.PHONY: eco1-scan-shift eco1-xprop eco1-flat-timing eco1-equivalence
+.PHONY: eco1-scan-shift eco1-xprop eco1-flat-timing eco1-vt-share eco1-equivalence
 
 eco1-netlist: eco1-finish
 	@mkdir -p $(ECO1_SIM)
@@ -186,6 +211,10 @@ eco1-flat-timing: eco1-finish finish-lane
 	$(foreach run,$(FLAT_RUNS),$(call flat_timing,$(run),$(ECO1_DIR)/flat_$(run)_$(period).log,CORE_PERIOD=$(period) ENGINE_DIR=$(ECO1_DIR)) > /dev/null || status=1; \
 		grep -E '^(PASS|FAIL)' $(ECO1_DIR)/flat_$(run)_$(period).log;)) \
 	exit $$status
+
+# the SLVT share of the changed top with its lanes
+eco1-vt-share: eco1-finish finish-lane
+	@python3 scripts/check_vt_share.py --limit 32 --lane $(LANE_DIR)/final.def --engine $(ECO1_DIR)/final.def
 
 # the changed top against the patched RTL, lanes and macros as boxes
 # The proof pairs registers by name, so it reads a copy in which the spare

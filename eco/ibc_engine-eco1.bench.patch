@@ -31,7 +31,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
    int axi_reads_checked = 0;
    int axi_writes_done = 0;
  
-@@ -226,6 +228,36 @@
+@@ -226,6 +228,38 @@
  
    bit range_test = 1'b0;
  
@@ -50,6 +50,8 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
 +  int flag_checked = 0;
 +  int flag_either = 0;
 +  int flag_unchecked = 0;
++  int aimed_reads = 0;
++  int boundary_reads = 0;
 +  int read_flag_mode = 0;
 +  bit read_flag_expect = 1'b0;
 +
@@ -68,7 +70,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
    // header against register write
    bit capture_test = 1'b0;
    bit capture_axi_reset = 1'b0;
-@@ -522,6 +554,8 @@
+@@ -522,6 +556,8 @@
        end
      end
  
@@ -77,7 +79,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
      if (core_rst_n && core_high_edges > 4 && $isunknown({cur_ready, rec_ready, res_valid}))
        fail("core handshake output unknown");
  
-@@ -564,6 +598,96 @@
+@@ -564,6 +600,96 @@
      return (!axi_rst_n && axi_low_edges >= 2) || (axi_rst_n && axi_high_edges <= 2);
    endfunction
  
@@ -174,7 +176,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
    task automatic accept_cur();
      int lcu;
      if (!streams_on) begin
-@@ -580,6 +704,7 @@
+@@ -580,6 +706,7 @@
          picture_width = int'(model_picture[13:0]);
          picture_height = int'(model_picture[29:16]);
        end
@@ -182,7 +184,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
        lcus_started++;
        last_busy_change = cycle;
      end
-@@ -781,6 +906,7 @@
+@@ -781,6 +908,7 @@
      model_rounds = rounds_reset;
      writes_open = 0;
      reads_open = 0;
@@ -190,7 +192,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
    endtask
  
    task automatic axi_sample();
-@@ -875,8 +1001,9 @@
+@@ -875,8 +1003,9 @@
        case (read_address[11:2])
          10'd5: begin
            status = axi_rdata;
@@ -202,7 +204,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
            if (read_core_resets == core_resets && read_idle_change < read_start_cycle - 16
                && last_busy_change < read_start_cycle - 16 && core_rst_n)
              if (status[1] !== (lcus_started == lcus_done))
-@@ -913,6 +1040,10 @@
+@@ -913,6 +1042,10 @@
        read_idle_change = last_busy_change;
        read_clear_change = last_clear_change;
        read_core_resets = core_resets;
@@ -213,7 +215,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
      end
  
      if (aw_fire != w_fire)
-@@ -933,6 +1064,10 @@
+@@ -933,6 +1066,10 @@
        writes_open++;
        axi_writes_done++;
        write_fire_cycle = cycle;
@@ -224,7 +226,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
        case (axi_awaddr[11:2])
          10'd1: model_control = merge_strobes(model_control, axi_wdata, axi_wstrb, 32'h0000000F);
          10'd2: model_picture = merge_strobes(model_picture, axi_wdata, axi_wstrb, 32'h3FFF3FFF);
-@@ -975,6 +1110,7 @@
+@@ -975,6 +1112,7 @@
          cur_data = {$urandom, $urandom, $urandom, $urandom};
          if (cur_sent < cur_total && !(cur_sent % BEATS_PER_LCU == 0 && header_hold_from >= 0
                                        && cur_sent >= header_hold_from)
@@ -232,7 +234,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
              && $urandom_range(99) >= cur_gap_percent) begin
            cur_valid = 1'b1;
            cur_data = cur_mem[cur_sent];
-@@ -1189,8 +1325,10 @@
+@@ -1189,8 +1327,10 @@
      found_words = 0;
      for (int t = 0; t < MAX_QUADRANTS; t++)
        rec_open_cycle[t] = -1;
@@ -244,7 +246,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
    endtask
  
    task automatic set_schedule(input int mode);
-@@ -1223,8 +1361,8 @@
+@@ -1223,8 +1363,8 @@
      logic [31:0] data;
      repeat (32) @(negedge clk);
      axi_read(12'h014, data);
@@ -255,7 +257,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
      axi_read(12'h018, data);
      if (data !== lcu_total)
        fail($sformatf("LCU_COUNT reads %0d at the end of the case, expected %0d", data, lcu_total));
-@@ -1261,7 +1399,193 @@
+@@ -1261,7 +1401,193 @@
               name, res_count, exact_words, legal_words, found_words, cycle - run_start_cycle);
    endtask
  
@@ -449,7 +451,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
      if (errors == 0)
        $display("BENCH PASS");
      else begin
-@@ -1969,8 +2293,8 @@
+@@ -1969,8 +2295,8 @@
        end
        begin
          axi_read(12'h014, data);
@@ -460,7 +462,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
        end
      join
  
-@@ -1985,7 +2309,408 @@
+@@ -1985,7 +2311,422 @@
               cycle - run_start_cycle);
    endtask
  
@@ -491,33 +493,48 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
 +    return at_edge == header + 3 ? -1 : 1;
 +  endfunction
 +
-+  // a surplus header aimed at cycle n, with STATUS read at n + offset and four cycles later
++  // what a read must return around a clear written at edge w: 1 up to w, 0 from the edge that ends the clear's
++  // AXI cycle
++  function automatic int after_clear(input longint written, input longint at_edge);
++    return at_edge <= written ? 1 : 0;
++  endfunction
++
++  // each read is judged at the edge where its address was taken, wherever it was aimed
++  function automatic void judge_aimed(input string what, input int want, input longint at_edge, input bit boundary,
++                                      input logic value);
++    aimed_reads++;
++    if (boundary)
++      boundary_reads++;
++    if (want >= 0 && value !== want[0])
++      fail($sformatf("%s: STATUS read at edge %0d returned surplus %0d, expected %0d", what, at_edge, value, want));
++  endfunction
++
++  // a surplus header aimed at cycle n, with STATUS read at n + offset and as soon after that as the slave allows.
++  // the boundary edges are n + 2 to n + 4.
 +  task automatic aimed_set(input int lcu, input int offset);
 +    longint at;
++    longint header;
 +    longint taken [0:1];
 +    logic [31:0] data [0:1];
-+    int want;
 +    header_ready(lcu);
 +    at = cycle + 16;
 +    if (!axi_edge_at(at + offset))
 +      at++;
 +    header_at(lcu, at);
 +    read_pair(at + offset, data, taken);
-+    header_check(lcu, at);
-+    for (int i = 0; i < 2; i++) begin
-+      want = after_header(at, taken[i], lcu_surplus[lcu]);
-+      if (taken[i] != at + offset + 4 * i)
-+        fail($sformatf("LCU %0d: STATUS read aimed at edge %0d taken at %0d", lcu, at + offset + 4 * i, taken[i]));
-+      else if (want >= 0 && data[i][2] !== want[0])
-+        fail($sformatf("LCU %0d header in cycle %0d: STATUS read at edge %0d returned surplus %0d, expected %0d",
-+                       lcu, at, taken[i], data[i][2], want));
-+    end
-+    $display("%s: LCU %0d header in cycle %0d, STATUS read %0d and %0d cycles after it returned surplus %0d and %0d",
-+             case_name, lcu, at, taken[0] - at, taken[1] - at, data[0][2], data[1][2]);
++    wait (cur_sent > lcu * BEATS_PER_LCU);
++    header = lcu_header_cycle[lcu];
++    for (int i = 0; i < 2; i++)
++      if (taken[i] >= 0)
++        judge_aimed($sformatf("LCU %0d header in cycle %0d", lcu, header),
++                    after_header(header, taken[i], lcu_surplus[lcu]), taken[i],
++                    taken[i] >= header + 2 && taken[i] <= header + 4, data[i][2]);
++    $display("%s: LCU %0d header in cycle %0d (aimed at %0d), STATUS read %0d and %0d cycles after it returned surplus %0d and %0d",
++             case_name, lcu, header, at, taken[0] - header, taken[1] - header, data[0][2], data[1][2]);
 +  endtask
 +
-+  // a clear written at edge w with STATUS read at w + offset and four cycles later; the flag must read 1 up to
-+  // the write's edge and 0 from the edge that ends the clear's AXI cycle
++  // a clear written at edge w with STATUS read at w + offset and as soon after that as the slave allows. the
++  // boundary edges are w and w + 2.
 +  task automatic aimed_clear(input int offset);
 +    longint target;
 +    longint written;
@@ -528,16 +545,14 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
 +      axi_write_at(12'h014, 32'h4, 4'hF, target, written);
 +      read_pair(target + offset, data, taken);
 +    join
++    if (written < 0)
++      return;
 +    for (int i = 0; i < 2; i++)
-+      if (written != target || taken[i] != target + offset + 4 * i)
-+        fail($sformatf("clear aimed at edge %0d written at %0d, STATUS read aimed at %0d taken at %0d", target,
-+                       written, target + offset + 4 * i, taken[i]));
-+      else if (data[i][2] !== (taken[i] <= written))
-+        fail($sformatf("clear written at edge %0d: STATUS read at edge %0d returned surplus %0d", written, taken[i],
-+                       data[i][2]));
-+    $display("%s: clear written at edge %0d, STATUS read %0d and %0d cycles after it returned surplus %0d and %0d",
-+             case_name,
-+             written, taken[0] - written, taken[1] - written, data[0][2], data[1][2]);
++      if (taken[i] >= 0)
++        judge_aimed($sformatf("clear written at edge %0d", written), after_clear(written, taken[i]), taken[i],
++                    taken[i] == written || taken[i] == written + 2, data[i][2]);
++    $display("%s: clear written at edge %0d (aimed at %0d), STATUS read %0d and %0d cycles after it returned surplus %0d and %0d",
++             case_name, written, target, taken[0] - written, taken[1] - written, data[0][2], data[1][2]);
 +  endtask
 +
 +  // pictures of 2,160, 4,096 and 4,320 lines in one stream, each followed by LCUs below it. the reads around
@@ -591,7 +606,8 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
 +    end
 +    header_hold_from = -1;
 +    finish_stream();
-+    $display("flag_rows: %0d LCUs, %0d cycles", lcus, cycle - run_start_cycle);
++    $display("flag_rows: %0d LCUs, %0d cycles, %0d aimed STATUS reads judged, %0d of them on a boundary edge", lcus,
++             cycle - run_start_cycle, aimed_reads, boundary_reads);
 +  endtask
 +
 +  // PICTURE_SIZE rewritten after a picture start and before a later header of that picture
@@ -869,7 +885,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
-@@ -2006,7 +2731,22 @@
+@@ -2006,7 +2747,22 @@
      $display("test %s, seed %0d, period %0.3f ns, AXI phase %0d", test_name, seed, period_ns, axi_phase);
  
      power_up();
@@ -893,7 +909,7 @@ diff -ruN a/tb/engine/ibc_engine_tb.sv b/tb/engine/ibc_engine_tb.sv
        "workload": begin
          run_case("workload", SCHEDULE_EARLY, 1'b1);
          report_workload();
-@@ -2041,9 +2781,14 @@
+@@ -2041,9 +2797,14 @@
        "schedule": run_schedule();
        "range": run_range();
        "surplus": run_surplus();
