@@ -10,9 +10,9 @@ the chip are listed under `Hand-off views`_.
 The block is signed off at two grades on the same layouts: 1.1 GHz
 (``core_clk`` 909 ps) and 1.2 GHz (833 ps), see `Grades`_. Measured figures are
 from the base layouts of RTL commit ``5c62b0f`` with spare cells, as signed
-off in the runs of release 1.3: ``make signoff`` from a clean clone of commit
-``e92d87e`` (run record *Spare cells and the first metal-only change*, section
-Release 1.3). Figures of stepping 2 are in `Steppings`_. Each table names the
+off in the runs of release 1.3.1: plain ``make signoff`` from a clean clone of
+commit ``0686ab6`` (run record *Spare cells and the first metal-only change*,
+section Release 1.3.1), whose figures equal those of release 1.3. Figures of stepping 2 are in `Steppings`_. Each table names the
 run that made its figures:
 
 .. list-table::
@@ -129,9 +129,9 @@ not checked on the resets, as in the block's constraints. The budgets are in
 ``tests/cases/handoff/chip.func.sdc``.
 
 The chip trial and the constraints run at each grade, with the constraints
-of that grade. The figures are from the hand-off check run of release 1.3 (``make
-handoff-check`` within ``make signoff`` from the clean clone of commit
-``e92d87e``, logs in ``build/handoff_check/``).
+of that grade. The figures are from the hand-off check run of release 1.3.1
+(``make handoff-check`` within ``make signoff`` from the clean clone of commit
+``0686ab6``, logs in ``build/handoff_check/``).
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +277,8 @@ in), LEF, Liberty at SS, TT and FF, clock arrival files, netlists and SPEF of
 the top and the lane, the pin order file and the constraints. The lane's files
 are the same in both.
 
-Figures of stepping 2 from the runs of release 1.3 (``make signoff`` from the
-clean clone of commit ``e92d87e``), against stepping 1 in brackets:
+Figures of stepping 2 from the runs of release 1.3.1 (``make signoff`` from the
+clean clone of commit ``0686ab6``), against stepping 1 in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -544,36 +544,84 @@ over the die onto the top's M9 straps, which are the block's supply pins.
      - M6 straps, 0.288 um wide, 0.096 um apart, pitch 5.4 um
      - ``flow/ibc_lane/pdn.tcl``
 
+The figures below are those of the sign-off ``power`` check, ``func`` at the
+typical corner on the sustained workload (top run ``workload``, lane run
+``basic``), in the runs of release 1.3.1 (``make signoff`` from a clean clone
+of commit ``0686ab6``). Clock, sequential, combinational and macro power add up
+to the total. Leakage is the part of that total that leaks, in the cells and
+the fakeram views together.
+
 .. list-table::
    :header-rows: 1
 
-   * - mode
-     - whole block
-     - each lane
-     - source
-   * - ``func`` at 1.1 GHz, typical corner, sustained workload
-     - 278.5 mW
+   * - level and grade
+     - macro
+     - clock
+     - sequential
+     - combinational
+     - total
+     - of which leakage
+   * - lane, 1.1 GHz
+     - 48.9 mW
+     - 2.7 mW
+     - 2.9 mW
+     - 2.7 mW
      - 57.2 mW
-     - top sign-off (run ``workload``), lane sign-off (run ``basic``)
-   * - ``func`` at 1.2 GHz, the same
-     - 303.4 mW
+     - 1.1 mW
+   * - lane, 1.2 GHz
+     - 53.2 mW
+     - 3.0 mW
+     - 3.2 mW
+     - 2.9 mW
      - 62.3 mW
-     - the same runs of the 1.2 GHz configurations
-   * - ``shift``
-     - not measured
-     - not measured
-     - no run
-   * - in reset or idle
-     - not measured
-     - not measured
-     - no run
+     - 1.1 mW
+   * - top, stepping 1, 1.1 GHz
+     - 268.5 mW
+     - 5.0 mW
+     - 2.5 mW
+     - 2.5 mW
+     - 278.5 mW
+     - 0.6 mW
+   * - top, stepping 1, 1.2 GHz
+     - 292.5 mW
+     - 5.4 mW
+     - 2.8 mW
+     - 2.7 mW
+     - 303.4 mW
+     - 0.6 mW
+   * - top, stepping 2, 1.1 GHz
+     - 268.5 mW
+     - 5.0 mW
+     - 2.5 mW
+     - 2.5 mW
+     - 278.6 mW
+     - 0.6 mW
+   * - top, stepping 2, 1.2 GHz
+     - 292.5 mW
+     - 5.4 mW
+     - 2.8 mW
+     - 2.7 mW
+     - 303.4 mW
+     - 0.6 mW
 
-The power of the fakeram models is only what their timing views and the
-macro powers assumed for the analysis (3.0 mW a bank, 7.5 mW a buffer, 6.0 mW
-a hash table at 1.1 GHz, 12/11 of that at 1.2 GHz) state, so these figures are
-estimates. Glitch power is not counted. Each top's figure counts its own
-grade's lane run, four times: 228.9 mW of the 278.5 mW at 1.1 GHz and 249.2 mW
-of the 303.4 mW at 1.2 GHz.
+A lane's macro figure is its eight window banks. Each bank carries about
+3.1 mW from its own timing view (3.4 mW at 1.2 GHz) and, added to that, the
+3.0 mW that the requirements assume for a 256x64 bank in the analysis (12/11
+of it at 1.2 GHz), so a bank counts about 6.1 mW. The top's macro figure is
+its four lanes, each at its own grade's lane total (228.9 mW at 1.1 GHz,
+249.2 mW at 1.2 GHz), and its two buffers and two hash tables, at 12.7 mW from
+their views plus the 27.0 mW assumed (13.8 mW and 29.5 mW at 1.2 GHz). The
+top's leakage counts its own cells and memories; the lanes' leakage is inside
+their totals.
+
+Over the whole block at 1.1 GHz, the 36 macros account for 235.1 mW of the
+278.5 mW: 112.1 mW from the views and 123.0 mW assumed. The logic of both
+levels, the top's own 10.0 mW and four times the lane's 8.4 mW, draws 43.4 mW
+(47.4 mW at 1.2 GHz). Every macro is thus loaded with its view's power and the
+assumed power together, about twice what either states alone, so the drop
+figures below are conservative. The fakeram views are estimates, so these
+figures are too. Glitch power is not counted, and no run measures ``shift``,
+reset or idle power.
 
 The static drop limit is 3% per rail, from the bumps to any cell of either
 level. The drops of the two levels add, so the limit is shared between them.
@@ -592,18 +640,18 @@ is outside this limit.
      - source
    * - lane, M6 pins to rails
      - 1%
-     - 0.42% (1.1 GHz), 0.46% (1.2 GHz)
-     - 0.62%, 0.67%
+     - 0.47% (1.1 GHz), 0.51% (1.2 GHz)
+     - 0.69%, 0.75%
      - lane sign-off
    * - top, bumps to lane pins and own rails
      - 2%
-     - 1.65%, 1.80%
-     - 1.71%, 1.87%
-     - top sign-off
+     - 1.66%, 1.81%
+     - 1.72%, 1.88%
+     - top sign-off, the same in both steppings
    * - both
      - 3%
-     - 2.07%, 2.26%
-     - 2.33%, 2.54%
+     - 2.13%, 2.32%
+     - 2.41%, 2.63%
      - sum of the two, because no run analyses both levels together
 
 Routing over the block

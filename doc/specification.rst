@@ -396,8 +396,8 @@ added or removed to move either figure.
      - 17,000
 
 The requirements estimate about 110,000 instances as placed in the whole block.
-The final layouts hold the cells below, counted in the runs of release 1.3 (run
-record *Spare cells and the first metal-only change*, section Release 1.3;
+The final layouts hold the cells below, counted in the runs of release 1.3.1 (run
+record *Spare cells and the first metal-only change*, section Release 1.3.1;
 the totals with taps, fill and macros are the components of the final DEFs). Placed cells are the sign-off command's
 ``placed_cells``, standard cells other than taps and fill, and the whole block
 counts the top once and each lane four times.
@@ -530,9 +530,12 @@ Each final figure names its run:
    * - run
      - what it is
    * - lane sign-off
-     - whole sign-off runs of ``ibc_lane`` and ``ibc_lane-1200`` (run record *The 1.2 GHz grade: the gap at 833 ps and closing on the same layouts*)
+     - whole sign-off runs of ``ibc_lane`` and ``ibc_lane-1200`` in ``make
+       signoff`` of release 1.3.1 (run record *Spare cells and the first
+       metal-only change*, section Release 1.3.1)
    * - top sign-off
-     - whole sign-off runs of ``ibc_engine`` and ``ibc_engine-1200`` (same run record)
+     - whole sign-off runs of ``ibc_engine``, ``ibc_engine-1200``,
+       ``ibc_engine-eco1`` and ``ibc_engine-eco1-1200`` in the same run
    * - floorplan stage, clock tree stage
      - the stages of ``make gds-lane`` and ``make gds-engine`` that made the
        signed-off layouts
@@ -775,41 +778,41 @@ unassigned.
      - measured on the whole block
    * - ``core_clk`` insertion
      - 595 ps
-     - its own tree, 244.6 ps mean at the slow corner (lane sign-off)
-     - 595 - 244.6 = 350.4 ps to the lane pins, which the tree reached at
-       278.0 ps (clock tree stage)
-     - 525.1 ps at the latest flop or macro (flat timing)
+     - its own tree, 196.0 ps mean at the slow corner (lane sign-off)
+     - 595 - 196.0 = 399.0 ps to the lane pins, which the tree reached at
+       211.2 ps (clock tree stage)
+     - 426.7 ps at the latest flop or macro (flat timing)
    * - ``axi_clk`` insertion
      - 714 ps
      - none, the lanes have no AXI clock
      - all
-     - 396.9 ps (flat timing)
+     - 380.7 ps, 381.1 ps in stepping 2 (flat timing)
    * - ``core_clk`` skew
      - 100 ps
-     - 25 ps target, 19.9 ps (lane sign-off)
+     - 25 ps target, 15.2 ps (lane sign-off)
      - 25 ps target
-     - 24.4 ps (flat timing)
+     - 28.9 ps (flat timing)
    * - ``axi_clk`` skew
      - 100 ps
      - none
      - all
-     - 1.5 ps (flat timing)
+     - 3.8 ps, 3.7 ps in stepping 2 (flat timing)
 
-In the lane the tree reaches the 4,997 flops and eight banks from the corner
+In the lane the tree reaches the 5,043 flops and eight banks from the corner
 pin in up to seven levels (clock tree stage). At the top the trunk runs from the root buffer at the pin north-east
 through the band and east along the east-west channel to one leaf buffer at the
 channel crossing, which drives all four lane pins. In the routed top its
 buffers stand at (0.1, 24.8), (105.4, 44.0) and (164.6, 108.3) um, and the
 leaf at (280.9, 104.8) um (final layout of release 1.2). The top's port
 registers see the clock at a mean of 386.8 ps for ``core_clk`` and 353.2 ps
-for ``axi_clk`` at the slow corner (top sign-off of release 1.3), and the port
+for ``axi_clk`` at the slow corner (top sign-off of release 1.3.1), and the port
 budgets count from that mean.
 
 The tree builder clocks the divider as one more register, at the full
-insertion (544.4 ps), and the AXI tree would then add its own delay behind it.
+insertion (430.6 ps), and the AXI tree would then add its own delay behind it.
 The flow therefore moves the divider's clock pin up to the tree net whose
 arrival puts the AXI registers level with the rest of the block. In the clock
-tree stage this was the root net, at 59.9 ps against a target of 203.0 ps.
+tree stage this was the root net, at 36.5 ps against a target of 74.9 ps.
 ``clk_phase`` loads only the divider, so its window is given against ``clk`` at
 the pin (integration notes, section Clock and phase). Its path is part of the
 sign-off slack check, which passes, but no run reports the slack of that path
@@ -871,7 +874,7 @@ M6 pins and then through the lane's own grid. The limit is therefore shared as
 bumps to the lane pins and to its own rails. The top takes the larger share
 because its grid carries the current of the whole block, 278.5 mW at 1.1 GHz,
 of which the four lanes draw 4 x 57.2 = 228.9 mW, and 303.4 mW at 1.2 GHz
-(top and lane sign-off of release 1.3). The lane's
+(top and lane sign-off of release 1.3.1). The lane's
 analysis takes its M6 pins as ideal sources and the top's the bump feed points,
 and the top loads each lane with the power of the lane's own sign-off run.
 Macro power for the analysis is 3.0 mW for a 256x64 bank, 7.5 mW for a 256x256
@@ -895,31 +898,32 @@ sign-off record).
      - source
    * - lane, 1.1 GHz
      - 1%
-     - 0.42% (2.9 mV)
-     - 0.62% (4.3 mV)
-     - a clock buffer at (19.3, 6.2) um, an input buffer at (47.0, 99.4) um
+     - 0.47% (3.3 mV)
+     - 0.69% (4.8 mV)
+     - a bank's read data register at (18.9, 2.4) um, an input buffer at
+       (46.0, 99.4) um
      - lane sign-off
    * - lane, 1.2 GHz
      - 1%
-     - 0.46% (3.2 mV)
-     - 0.67% (4.7 mV)
+     - 0.51% (3.6 mV)
+     - 0.75% (5.3 mV)
      - the same points
      - lane sign-off
    * - top, 1.1 GHz
      - 2%
-     - 1.65% (11.6 mV)
-     - 1.71% (12.0 mV)
+     - 1.66% (11.6 mV)
+     - 1.72% (12.1 mV)
      - over ``u_lane1`` at (368.5, 68.7) and (368.6, 65.2) um
      - top sign-off
    * - top, 1.2 GHz
      - 2%
-     - 1.80% (12.6 mV)
-     - 1.87% (13.1 mV)
+     - 1.81% (12.7 mV)
+     - 1.88% (13.1 mV)
      - the same points
      - top sign-off
    * - both, 1.1 GHz and 1.2 GHz
      - 3%
-     - 2.07%, 2.26%
-     - 2.33%, 2.54%
+     - 2.13%, 2.32%
+     - 2.41%, 2.63%
      -
      - sum of the two, because no run analyses both levels together
