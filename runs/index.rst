@@ -386,7 +386,29 @@ detailed router's violations; the sign-off deck's result is in the record.
    * - release 1.3: ``make handoff`` and ``signoff run --release`` in the same clean clone of ``e92d87e``, six configurations
      - both
      - ``5c62b0f`` and patched
-     - GDS, six SIGNOFF PASS, ``record`` matched
+     - GDS, six SIGNOFF PASS, ``record`` matched the rows that ``--record`` had written in the clone, not the committed ones
+     - 909 ps: lane +112.1 ps, top +91.5 ps, stepping 2 +90.0 ps; 833 ps: +36.1 ps, +15.5 ps, +14.0 ps
+     - 0
+     - lane +11.2 ps, top +11.7 ps, stepping 2 +4.3 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - *Spare cells and the first metal-only change*
+   * - plain ``make signoff`` from a clean clone of ``0686ab6``, six configurations, records compared with the committed rows
+     - both
+     - ``5c62b0f`` and patched
+     - GDS, six SIGNOFF PASS, ``record`` matched, every own check passed
+     - 909 ps: lane +112.1 ps, top +91.5 ps, stepping 2 +90.0 ps; 833 ps: +36.1 ps, +15.5 ps, +14.0 ps; flat +101.8, +25.8, stepping 2 +89.1, +13.1 ps
+     - 0
+     - lane +11.2 ps, top +11.7 ps, stepping 2 +4.3 ps; flat +11.6 ps, +7.8 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - *Spare cells and the first metal-only change*
+   * - release 1.3.1: ``make handoff`` and ``signoff run --release`` in the same clean clone of ``0686ab6``, six configurations
+     - both
+     - ``5c62b0f`` and patched
+     - GDS, six SIGNOFF PASS, ``record`` matched the committed rows
      - 909 ps: lane +112.1 ps, top +91.5 ps, stepping 2 +90.0 ps; 833 ps: +36.1 ps, +15.5 ps, +14.0 ps
      - 0
      - lane +11.2 ps, top +11.7 ps, stepping 2 +4.3 ps

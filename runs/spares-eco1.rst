@@ -114,7 +114,9 @@ The change
      - 34 NAND2, 22 NOR2, 21 inverters (2 of them the hold pair), 5 AOI22,
        3 OAI22, 11 scan flops
    * - nets whose pins change
-     - 255: 162 routed again, 93 left with one pin
+     - 255: 162 routed again; 85 with no pin left, the spare chain nets
+       whose spares the change took over; 8 with a driver's output alone,
+       old hold buffers whose loads moved (``make eco1-compare``)
    * - masks that change
      - M1 to M7 and V1 to V6
    * - cells, places, fill, clock tree, pins, outline
@@ -185,8 +187,10 @@ minutes, every self-test refusing its bad input.
 
 The changed top's whole run with ``--record``, ``ibc_engine-eco1``: SIGNOFF
 PASS, 30 passed, setup +90.0 ps, hold +4.3 ps, 278.6 mW, drop 1.72%,
-``frozen`` with no cell added, removed, resized or moved and 255 nets
-rerouted. ``ibc_engine-eco1-1200`` had no whole run at that point (see
+``frozen`` with no cell added, removed, resized or moved, and 255 nets whose
+pins changed. Of those, 162 were routed again, 85 have no pin left and 8 only
+a driver's output. No cell input is left open: ``structure`` reports 0
+undriven nets and pins, and ``routing`` 0 of 36,637 signal nets open. ``ibc_engine-eco1-1200`` had no whole run at that point (see
 `Release 1.3`_). A ``make -n signoff``
 ran the sign-off loop, because its recipe line holds ``$(MAKE)``, so a second
 whole run of ``ibc_lane`` (PASS, on the same ``final.def``) overlapped the
@@ -362,3 +366,129 @@ and these records. Not checked
 in these runs: the fakeram macros' insides (typical views, no layout), LVS
 devices, for which ASAP7 has no deck, and the DRC deck outside the windows of
 the top that the sign-off command draws.
+
+Release 1.3.1
+-------------
+
+Commit ``e92d87e`` does not hold the rows of ``ibc_engine-eco1-1200`` in
+``runs/signoff.csv``: they came in the commit after it. Its release runs
+started with ``--record``, which writes the rows in the clone, and the
+``--release`` runs then compared each figure with those rows, so nothing
+compared the committed records, and a plain ``make signoff`` of ``e92d87e``
+fails that configuration's ``record`` check. Release 1.3.1 is commit
+``0686ab6``, which holds every row that the six configurations compare
+against and changes no layout.
+
+What changed against release 1.3:
+
+- The stepping 2 testbench judged the paired ``STATUS`` reads of ``flag_rows``
+  only when the second read was taken exactly four cycles after the first, a
+  spacing that the interface specification does not promise. Each read is now
+  judged at the edge where its address was taken, against the specification's
+  window: after a header taken in cycle n, 0 up to the edge that ends n + 2,
+  either value at n + 3 and 1 from n + 4; around a clear written at edge w, 1
+  up to w and 0 from w + 2. Of its 16 aimed reads, 7 fall on such a boundary
+  edge.
+- ``make eco1-bench-selftest`` builds the bench on a copy of the stepping 2
+  RTL whose surplus flag passes one more ``core_clk`` register before the read
+  mux. ``flag_rows``, ``flag_clear`` and ``flag_meet`` each fail on it, for
+  example ``STATUS read at cycle 103232 returned surplus 1, expected 0``. A
+  stage that delays only ``axi_rdata`` and ``axi_rvalid`` and still samples
+  ``STATUS`` at the handshake edge meets the specification, and the bench
+  passes it.
+- ``make eco1-compare`` reads pin directions from the LEFs and sorts the 255
+  changed nets: 162 routed with a driver and inputs, 85 with no pin left (the
+  spare chain nets whose spares the change took over) and 8 with a driver's
+  output alone (old hold buffers whose loads moved). An input without a single
+  driver, or without wiring, fails it, and its self-test now also takes the
+  driver off one changed net. The record had said "93 left with one pin".
+- Flat timing prints each clock's worst setup and hold, so the AXI clock's
+  slack is read from its own paths, and ``make eco1-vt-share`` counts the SLVT
+  share of the changed top.
+- CI runs its three independent chains side by side: 658 s from a clean clone
+  of ``0686ab6``, against 1,463 s on the landing of ``6fd249a``.
+
+The stepping 2 runs still take about 46 s one after another (52 s before),
+over the 40 s that keeps ``gatesim`` and ``mutants`` quick. ``flag_rows`` needs
+87 LCUs for its three heights, and the engine takes a reconstruction beat at
+most every fourth cycle, so that run alone cannot go below about 13 s, and the
+other runs come to about 27 s.
+
+Commit ``0686ab6`` was cloned afresh with an empty ``build/``, and plain
+``make signoff SIGNOFF_JOBS=12`` ran in it alone on the 15 cores. It built
+the platform, both levels and the changed top from the committed files, ran
+the six configurations whole, one at a time, and then every own check. It
+exited 0 after 9,573 s (160 minutes). Each ``record`` check compared the
+clone's figures with the committed rows of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS ibc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ibc_lane-1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ibc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ibc_engine-1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  bench        15 of 15 items passed, 224 s
+   PASS  coverage     3 of 3 items passed, 248 s
+   PASS  gatesim      24 of 24 items passed, 1232 s
+   PASS  mutants      2 of 2 items passed, 1570 s
+   SIGNOFF PASS ibc_engine-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ibc_engine-eco1-1200: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS eco/listed nets: 162 routed with a driver and inputs, 85 with no pin, 8 with a driver's output alone; no input without a driver
+   selftest PASS: the bench refused stepping 2 with the surplus flag read one core cycle late
+   handoff-check: every check passed
+
+The final DEFs of the lane, the base top and the changed top are byte-equal to
+those of ``e92d87e`` (sha256 ``202004f8...``, ``879bcfe3...`` and
+``3382a5b7...``). Every figure of the six whole runs equals that of release 1.3
+(setup, hold, power, drop, clock arrival), and every line of the own checks
+that both releases print reads the same. On the changed bench, stepping 2 kept
+lines and branches at 100% and caught 29 of 30 and 20 of 20 mutants at both
+grades, with the known ``command_first`` survivor.
+
+The new per-clock lines of flat timing give the AXI clock's own slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``axi_clk`` paths
+     - stepping 1, 909 ps
+     - stepping 1, 833 ps
+     - stepping 2, 909 ps
+     - stepping 2, 833 ps
+   * - setup, ``func`` at SS
+     - +220.2 ps
+     - +126.5 ps
+     - +89.1 ps
+     - +13.1 ps
+   * - hold, ``func`` at FF
+     - +16.6 ps
+     - +16.6 ps
+     - +12.9 ps
+     - +12.9 ps
+
+In stepping 2 the worst setup path of the whole block is the ``core_clk``
+launch into ``u_registers.axi_rdata[1]``, which the change rewired, and its
+worst hold in ``shift`` (+7.8 ps) ends at ``u_registers.axi_rdata[2]``.
+
+In the same clone, ``make handoff`` exited 0 after 27 s, writing the views of
+both steppings, and ``signoff run --release -j 12`` ran for each
+configuration, one at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS ibc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ibc_lane-1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ibc_engine-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ibc_engine-eco1-1200: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ibc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ibc_engine-1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each ``record`` check passed against the committed rows (15 of 15 items for
+the lanes, 19 of 19 for the tops). The runs took 753 s, 661 s, 1,649 s,
+1,677 s, 1,806 s and 1,657 s in that order. Release 1.3.1 is commit
+``0686ab6``; the commits after it add only documents and these records. Not
+checked in these runs: the fakeram macros' insides (typical views, no
+layout), LVS devices, for which ASAP7 has no deck, and the DRC deck outside
+the windows of the top that the sign-off command draws.
