@@ -39,16 +39,16 @@
     "plusargs": [
       "+test=workload",
       "+test=exact",
-      "+test=edge",
-      "+test=surplus",
-      "+test=rows",
-      "+test=flat",
+      "+test=edge+rows",
+      "+test=flat+surplus",
       "+test=enables",
       "+test=backpressure +seed=3",
-      "+test=resets +seed=5",
-      "+test=axi +seed=7",
-      "+test=schedule +seed=11",
-      "+test=range +seed=14"
+      "+test=resets+flag_resets +seed=5",
+      "+test=axi+flag_clear+flag_writes +seed=7",
+      "+test=schedule+flag_rewrite +seed=11",
+      "+test=range +seed=14",
+      "+test=flag_rows",
+      "+test=flag_meet"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,9 +9,10 @@ LCU = 128
 QUADRANT = 64
 LANES = 4
 BLOCK_OFFSETS = [(0, 0), (8, 0), (0, 8), (8, 8)]
-NO_PREDICTOR_CENTRE = (-64, 0)
+# pattern centre without a legal predictor, by quadrant: the block's position moved into its reference area
+NO_PREDICTOR_CENTRE = [(-64, 0), (-128, 64), (-64, 0), (0, -64)]
 LOCAL_RINGS = 15
-STEPPING_ID = {1: 0x1BC50001, 2: 0x1BC50002}
+STEPPING_ID = {1: 0x1BC50001, 2: 0x1BC50002, 3: 0x1BC50003}
 SURPLUS_SET_DELAY = 3
 
 
@@ -77,7 +78,7 @@ def result_word(found, kind, index, block, column, row, dx=0, dy=0, cost=0, leng
     else:
         size, position = 2, 0
     word = (found << 95) | (kind << 94) | (size << 92) | (position << 88)
-    word |= (block << 82) | (column << 76) | (row << 71)
+    word |= (block << 82) | ((column % 64) << 76) | ((row % 32) << 71)
     if found:
         word |= (to_unsigned(dx, 9) << 62) | (to_unsigned(dy, 8) << 54)
         word |= (cost << 36) | (length << 27)
@@ -93,7 +94,7 @@ class Engine:
         self.lam = lam
         self.rounds = (rounds & 0x3F) or 1
         self.control = control & 0xF
-        self.columns = -(-width // LCU)
+        self.columns = max(1, -(-width // LCU))
         self.block_table = HashTable()
         self.string_table = HashTable()
         self.lane = Lane()
@@ -107,13 +108,14 @@ class Engine:
 
     def count_places(self, headers):
         # columns and rows restart at each picture start and run on past the
-        # picture's last row for the LCUs of a stream that holds too many
+        # picture's last row for the LCUs of a stream that holds too many. a
+        # width of 0 puts every LCU in a row of its own.
         places = []
         index = 0
         for header in headers:
             if parse_header(header)[1]:
                 index = 0
-            places.append((index % self.columns, (index // self.columns) % 32))
+            places.append((index % self.columns, index // self.columns))
             index += 1
         return places
 
@@ -188,7 +190,7 @@ class Engine:
                     x, y = self.hit_position(entry, column, row)
                     listed.append((x, y - r, "string hash"))
         if self.control & 8:
-            centre = NO_PREDICTOR_CENTRE
+            centre = NO_PREDICTOR_CENTRE[q]
             for valid, dx, dy in predictors:
                 if valid and self.in_reference(block_x + dx, block_y + dy, column, row, q):
                     centre = (dx, dy)
@@ -299,17 +301,21 @@ def engine_id(stepping):
     return STEPPING_ID[stepping]
 
 
-def compared_row(row):
-    """LCU row as the surplus compare sees it: five bits that wrap, and a sixth bit that the wrap sets."""
-    return row if row < 64 else 32 + row % 32
+def compared_row(row, stepping=3):
+    """LCU row as the surplus compare sees it. Stepping 2 counts five bits that wrap, and a sixth bit that the wrap
+    sets; stepping 3 counts seven bits, and an eighth bit that the wrap sets puts every later row below the
+    picture."""
+    if stepping == 2:
+        return row if row < 64 else 32 + row % 32
+    return min(row, 128)
 
 
-def surplus(row, height, stepping=2):
+def surplus(row, height, stepping=3):
     """Whether an LCU in this row sets STATUS.surplus, for the height taken at the picture start."""
-    return stepping >= 2 and LCU * compared_row(row) >= height
+    return stepping >= 2 and LCU * compared_row(row, stepping) >= height
 
 
-def surplus_lcus(headers, sizes, stepping=2):
+def surplus_lcus(headers, sizes, stepping=3):
     """Indices of the LCUs that set STATUS.surplus; sizes gives (width, height) for each picture start."""
     assert parse_header(headers[0])[1], "the stream starts with a picture"
     flagged = []
@@ -317,7 +323,7 @@ def surplus_lcus(headers, sizes, stepping=2):
     for lcu, header in enumerate(headers):
         if parse_header(header)[1]:
             width, height = next(pictures)
-            columns = -(-width // LCU)
+            columns = max(1, -(-width // LCU))
             index = 0
         if surplus(index // columns, height, stepping):
             flagged.append(lcu)

@@ -182,7 +182,8 @@ class NaiveEngine:
                     candidates += [(x, y - r) for x, y in self.hits("string", key, column, row)]
             if self.control & 8:
                 centre = next(((dx, dy) for valid, dx, dy in predictors
-                               if valid and self.legal(block_x + dx, block_y + dy, column, row, q)), (-64, 0))
+                               if valid and self.legal(block_x + dx, block_y + dy, column, row, q)),
+                              [(-64, 0), (-128, 64), (-64, 0), (0, -64)][q])
                 candidates += [(block_x + centre[0] + dx, block_y + centre[1] + dy) for dx, dy in ring_walk()]
             candidates = [item for item in candidates if self.legal(*item, column, row, q)][:4 * self.rounds]
         lanes = []
@@ -198,7 +199,7 @@ class NaiveEngine:
             for kind in range(2):
                 offers = [lanes[lane][2 * index + kind] for lane in range(4)]
                 offers = [(word, lane) for lane, word in enumerate(offers) if word >> 31]
-                base = (kind << 94) | (size << 92) | (position << 88) | (block << 82) | (column << 76) | (row << 71)
+                base = (kind << 94) | (size << 92) | (position << 88) | (block << 82) | (column % 64 << 76) | (row % 32 << 71)
                 if not offers:
                     words.append(base)
                     continue
@@ -325,9 +326,10 @@ def counted_surplus(row, height):
 def test_engine_id():
     assert engine_id(1) == 0x1BC50001
     assert engine_id(2) == 0x1BC50002
+    assert engine_id(3) == 0x1BC50003
 
 
-def test_surplus_rule():
+def test_surplus_rule_stepping_2():
     rows = [31, 32, 33, 34, 63, 64]
     expected = {
         2160: [1, 1, 1, 1, 1, 1],
@@ -338,21 +340,21 @@ def test_surplus_rule():
         0: [1, 1, 1, 1, 1, 1],
     }
     for height, flags in expected.items():
-        assert [int(surplus(row, height)) for row in rows] == flags, height
+        assert [int(surplus(row, height, stepping=2)) for row in rows] == flags, height
         assert [int(counted_surplus(row, height)) for row in rows] == flags, height
         assert not any(surplus(row, height, stepping=1) for row in rows), height
-    assert surplus(0, 0) and not surplus(0, 1)
-
-
-def test_surplus_exact_range():
-    for height in range(1, 8065):
-        first = -(-height // 128)
-        assert surplus(first, height) and not surplus(first - 1, height), height
-    for height in range(8065, 16384):
-        assert not any(surplus(row, height) for row in range(200)), height
     for row in range(200):
         for height in (0, 1, 128, 2160, 4096, 4097, 4320, 8064, 8065, 16383):
-            assert surplus(row, height) == counted_surplus(row, height), (row, height)
+            assert surplus(row, height, stepping=2) == counted_surplus(row, height), (row, height)
+
+
+def test_surplus_exact():
+    for height in range(1, 16384):
+        first = -(-height // 128)
+        assert surplus(first, height) and not surplus(first - 1, height), height
+    for row in range(128, 400):
+        assert surplus(row, 16383), row
+    assert surplus(0, 0) and not surplus(0, 1)
 
 
 def test_surplus_case():

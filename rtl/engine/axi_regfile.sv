@@ -30,10 +30,12 @@ module axi_regfile #(
 
   input  logic        status_clear_busy,
   input  logic        status_idle,
+  input  logic        status_surplus,
+  output logic        surplus_clear,
   input  logic [15:0] lcu_count
 );
 
-  localparam logic [31:0] IDENTITY = 32'h1BC5_0001;
+  localparam logic [31:0] IDENTITY = 32'h1BC5_0003;
   localparam logic [5:0] ROUNDS_RESET = 6'(34 * PIXELS_PER_CYCLE / 16);
 
   localparam logic [9:0] ADDRESS_ID = 10'h000;
@@ -145,6 +147,17 @@ module axi_regfile #(
     end
   end
 
+  // surplus clear
+  // decoded into a register, because the AXI inputs leave no time for a decode
+  // within a core cycle. the core side sees it for both cycles of an AXI cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      surplus_clear <= 1'b0;
+    end else begin
+      surplus_clear <= write_fire & (write_address == ADDRESS_STATUS) & axi_wstrb[0] & axi_wdata[2];
+    end
+  end
+
   // read data
   always_comb begin
     case (read_address)
@@ -153,7 +166,7 @@ module axi_regfile #(
       ADDRESS_PICTURE_SIZE: read_value = {2'd0, cfg_height, 2'd0, cfg_width};
       ADDRESS_LAMBDA: read_value = {24'd0, cfg_lambda};
       ADDRESS_ROUNDS: read_value = {26'd0, cfg_rounds};
-      ADDRESS_STATUS: read_value = {30'd0, status_idle, status_clear_busy};
+      ADDRESS_STATUS: read_value = {29'd0, status_surplus, status_idle, status_clear_busy};
       ADDRESS_LCU_COUNT: read_value = {16'd0, lcu_count};
       default: read_value = 32'd0;
     endcase

@@ -25,11 +25,12 @@ module cur_buffer #(
   output logic [3:0]                    current_control,
   output logic [13:0]                   current_width,
   output logic [13:0]                   current_height,
-  output logic [5:0]                    current_column,
-  output logic [4:0]                    current_row,
+  output logic [6:0]                    current_column,
+  output logic [7:0]                    current_row,
   input  logic                          lcu_advance,
   input  logic                          half1_take,
   input  logic [1:0]                    release_half,
+  output logic                          surplus_load,
 
   input  logic                          bcast_valid,
   input  logic [5:0]                    bcast_block,
@@ -170,7 +171,7 @@ module cur_buffer #(
   logic [13:0]  next_width;
   logic [13:0]  next_height;
   logic [6:0]   next_column;
-  logic [4:0]   next_row;
+  logic [7:0]   next_row;
   logic [7:0]   columns_per_row;
   logic [7:0]   column_after;
   logic         picture_start;
@@ -206,13 +207,37 @@ module cur_buffer #(
         next_width <= cfg_width;
         next_height <= cfg_height;
         next_column <= 7'd0;
-        next_row <= 5'd0;
+        next_row <= 8'd0;
       end else if (column_after >= columns_per_row) begin
         next_column <= 7'd0;
-        next_row <= next_row + 5'd1;
+        next_row <= {next_row[7] | (&next_row[6:0]), next_row[6:0] + 7'd1};
       end else begin
         next_column <= column_after[6:0];
       end
+    end
+  end
+
+  // surplus LCUs
+  // an LCU is judged from its registered header, three cycles after the header
+  // beat, and the flag is set in the cycle after. the slot's rise marks the
+  // header without its input path. the row's top bit is set from row 128 on,
+  // which lies below every picture.
+  logic header_present;
+  logic header_taken;
+  logic row_below;
+
+  always_ff @(posedge clk) begin
+    header_present <= next_lcu_present;
+    row_below <= {next_row, 7'd0} >= {1'b0, next_height};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_taken <= 1'b0;
+      surplus_load <= 1'b0;
+    end else begin
+      header_taken <= next_lcu_present & ~header_present;
+      surplus_load <= header_taken & row_below;
     end
   end
 
@@ -225,7 +250,7 @@ module cur_buffer #(
       current_control <= next_control;
       current_width <= next_width;
       current_height <= next_height;
-      current_column <= next_column[5:0];
+      current_column <= next_column;
       current_row <= next_row;
     end
   end

@@ -289,16 +289,37 @@ module dispatch_rounds #(
   assign checked_taken = checked_valid & ~blocked;
 
   // local pattern centre
-  logic centre_found;
+  // without a legal predictor the pattern is centred on the block's own
+  // position moved into its quadrant's reference area.
+  logic              centre_found;
+  logic signed [9:0] fallback_x;
+  logic signed [8:0] fallback_y;
+
+  always_comb begin
+    case (checked.block[5:4])
+      2'd1: begin
+        fallback_x = -10'sd128;
+        fallback_y = 9'sd64;
+      end
+      2'd3: begin
+        fallback_x = 10'sd0;
+        fallback_y = -9'sd64;
+      end
+      default: begin
+        fallback_x = -10'sd64;
+        fallback_y = 9'sd0;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (checked_taken) begin
       if (checked.start) begin
         centre_found <= |checked.centre;
         centre_x <= checked.centre[0] ? checked.vector_x[0]
-                  : (checked.centre[1] ? checked.vector_x[1] : -10'sd64);
+                  : (checked.centre[1] ? checked.vector_x[1] : fallback_x);
         centre_y <= checked.centre[0] ? checked.vector_y[0]
-                  : (checked.centre[1] ? checked.vector_y[1] : 9'sd0);
+                  : (checked.centre[1] ? checked.vector_y[1] : fallback_y);
       end else if (~centre_found & |checked.centre) begin
         centre_found <= 1'b1;
         centre_x <= checked.centre[0] ? checked.vector_x[0] : checked.vector_x[1];

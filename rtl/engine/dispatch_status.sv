@@ -4,7 +4,10 @@ module dispatch_status (
   input  logic        cur_accept,
   input  logic        lcu_done,
   input  logic        fifo_empty,
+  input  logic        surplus_load,
+  input  logic        surplus_clear,
   output logic        status_idle,
+  output logic        status_surplus,
   output logic [15:0] lcu_count
 );
 
@@ -42,5 +45,20 @@ module dispatch_status (
   end
 
   assign status_idle = (lcus_inside == 2'd0) & fifo_empty;
+
+  // surplus flag
+  // the clear lasts both core cycles of an AXI cycle. the set is held one
+  // more cycle, so a set in the first of them still wins over the second.
+  logic surplus_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      surplus_held <= 1'b0;
+      status_surplus <= 1'b0;
+    end else begin
+      surplus_held <= surplus_load;
+      status_surplus <= surplus_load | (status_surplus & ~(surplus_clear & ~surplus_held));
+    end
+  end
 
 endmodule

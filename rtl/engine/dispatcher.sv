@@ -12,8 +12,8 @@ module dispatcher #(
   input  logic [3:0]        current_control,
   input  logic [13:0]       current_width,
   input  logic [13:0]       current_height,
-  input  logic [5:0]        current_column,
-  input  logic [4:0]        current_row,
+  input  logic [6:0]        current_column,
+  input  logic [7:0]        current_row,
   output logic              lcu_advance,
   output logic              half1_take,
   output logic [1:0]        release_half,
@@ -111,10 +111,10 @@ module dispatcher #(
   assign predictor_y[7] = 8'sd0;
 
   logic signed [14:0] remaining_x;
-  logic signed [14:0] remaining_y;
+  logic signed [15:0] remaining_y;
 
-  assign remaining_x = $signed({1'b0, current_width}) - $signed({2'b00, current_column, 7'd0});
-  assign remaining_y = $signed({1'b0, current_height}) - $signed({3'b000, current_row, 7'd0});
+  assign remaining_x = $signed({1'b0, current_width}) - $signed({1'b0, current_column, 7'd0});
+  assign remaining_y = $signed({2'b00, current_height}) - $signed({1'b0, current_row, 7'd0});
 
   logic advance;
   logic step_taken;
@@ -126,18 +126,18 @@ module dispatcher #(
       end else begin
         span_x <= remaining_x[7:0];
       end
-      if (remaining_y > 15'sd128) begin
+      if (remaining_y > 16'sd128) begin
         span_y <= 8'd128;
       end else begin
-        span_y <= remaining_y[14] ? 8'd0 : remaining_y[7:0];
+        span_y <= remaining_y[15] ? 8'd0 : remaining_y[7:0];
       end
-      left_available <= current_column != 6'd0;
+      left_available <= current_column != 7'd0;
       lcu_parity <= current_column[0];
       enable <= current_control;
       round_budget <= (current_rounds == 6'd0) ? 6'd1 : current_rounds;
       lcu_lambda <= current_lambda;
-      lcu_column <= current_column;
-      lcu_row <= current_row;
+      lcu_column <= current_column[5:0];
+      lcu_row <= current_row[4:0];
     end
   end
 

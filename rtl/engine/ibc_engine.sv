@@ -84,6 +84,9 @@ module ibc_engine (
   logic [5:0]  cfg_rounds;
   logic        clear_busy;
   logic        status_idle;
+  logic        status_surplus;
+  logic        surplus_load;
+  logic        surplus_clear;
   logic [15:0] lcu_count;
 
   axi_regfile #(
@@ -115,6 +118,8 @@ module ibc_engine (
     .cfg_rounds        (cfg_rounds),
     .status_clear_busy (clear_busy),
     .status_idle       (status_idle),
+    .status_surplus    (status_surplus),
+    .surplus_clear     (surplus_clear),
     .lcu_count         (lcu_count)
   );
 
@@ -127,8 +132,8 @@ module ibc_engine (
   logic [3:0]            current_control;
   logic [13:0]           current_width;
   logic [13:0]           current_height;
-  logic [5:0]            current_column;
-  logic [4:0]            current_row;
+  logic [6:0]            current_column;
+  logic [7:0]            current_row;
   logic                  lcu_advance;
   logic                  half1_take;
   logic [1:0]            release_half;
@@ -172,6 +177,7 @@ module ibc_engine (
     .lcu_advance           (lcu_advance),
     .half1_take            (half1_take),
     .release_half          (release_half),
+    .surplus_load          (surplus_load),
     .bcast_valid           (bcast_valid),
     .bcast_block           (bcast_block),
     .bcast_slice           (bcast_slice),
@@ -355,13 +361,16 @@ module ibc_engine (
   );
 
   dispatch_status u_status (
-    .clk         (core_clk),
-    .rst_n       (unit_reset_n[5]),
-    .cur_accept  (cur_valid & cur_ready),
-    .lcu_done    (lcu_done),
-    .fifo_empty  (fifo_empty),
-    .status_idle (status_idle),
-    .lcu_count   (lcu_count)
+    .clk            (core_clk),
+    .rst_n          (unit_reset_n[5]),
+    .cur_accept     (cur_valid & cur_ready),
+    .lcu_done       (lcu_done),
+    .fifo_empty     (fifo_empty),
+    .surplus_load   (surplus_load),
+    .surplus_clear  (surplus_clear),
+    .status_idle    (status_idle),
+    .status_surplus (status_surplus),
+    .lcu_count      (lcu_count)
   );
 
   // lane channel registers
