@@ -10,7 +10,7 @@ QUADRANT = 64
 LANES = 4
 BLOCK_OFFSETS = [(0, 0), (8, 0), (0, 8), (8, 8)]
 # pattern centre without a legal predictor, by quadrant: the block's position moved into its reference area
-NO_PREDICTOR_CENTRE = [(-64, 0), (-128, 64), (-64, 0), (0, -64)]
+NO_PREDICTOR_CENTRE = [(-64, 0), (-128, 64), (0, -64), (0, -64)]
 LOCAL_RINGS = 15
 STEPPING_ID = {1: 0x1BC50001, 2: 0x1BC50002, 3: 0x1BC50003}
 SURPLUS_SET_DELAY = 3

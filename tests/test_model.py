@@ -183,7 +183,7 @@ class NaiveEngine:
             if self.control & 8:
                 centre = next(((dx, dy) for valid, dx, dy in predictors
                                if valid and self.legal(block_x + dx, block_y + dy, column, row, q)),
-                              [(-64, 0), (-128, 64), (-64, 0), (0, -64)][q])
+                              [(-64, 0), (-128, 64), (0, -64), (0, -64)][q])
                 candidates += [(block_x + centre[0] + dx, block_y + centre[1] + dy) for dx, dy in ring_walk()]
             candidates = [item for item in candidates if self.legal(*item, column, row, q)][:4 * self.rounds]
         lanes = []

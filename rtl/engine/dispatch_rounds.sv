@@ -297,17 +297,17 @@ module dispatch_rounds #(
 
   always_comb begin
     case (checked.block[5:4])
+      2'd0: begin
+        fallback_x = -10'sd64;
+        fallback_y = 9'sd0;
+      end
       2'd1: begin
         fallback_x = -10'sd128;
         fallback_y = 9'sd64;
       end
-      2'd3: begin
+      default: begin
         fallback_x = 10'sd0;
         fallback_y = -9'sd64;
-      end
-      default: begin
-        fallback_x = -10'sd64;
-        fallback_y = 9'sd0;
       end
     endcase
   end
