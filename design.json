@@ -44,11 +44,11 @@
       "+test=enables",
       "+test=backpressure +seed=3",
       "+test=resets+flag_resets +seed=5",
-      "+test=axi+flag_clear+flag_writes +seed=7",
+      "+test=axi+flag_clear+flag_writes+nopred +seed=7",
       "+test=schedule+flag_rewrite +seed=11",
-      "+test=range +seed=14",
+      "+test=range+wide +seed=14",
       "+test=flag_rows",
-      "+test=flag_meet"
+      "+test=flag_meet+tall"
     ]
   },
   "spec": "doc/specification.rst",

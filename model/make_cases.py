@@ -392,6 +392,88 @@ def engine_surplus(rng):
     return RepeatedPicture(builder, 1), {"lambda": 16, "rounds": 8, "control": 0x7, "flags": 1}
 
 
+def copy_from(builder, lcu, block, x, y, rng):
+    kind = rng.choice(["exact", "noisy", "partial"])
+    first_row = int(rng.integers(1, 16)) if kind == "partial" else 0
+    changes = int(rng.integers(1, 6)) if kind == "noisy" else 0
+    builder.copy(lcu, block, x, y, first_row=first_row, changes=changes)
+
+
+def engine_wide(rng):
+    builder = PictureBuilder(rng, 8448, 16, 66, screen_background(rng))
+    builder.canvas[16:] = 0
+    for lcu in range(builder.lcus):
+        predictors = []
+        for _ in range(7):
+            valid = int(rng.random() < 0.6)
+            if rng.random() < 0.7:
+                predictors.append((valid, int(rng.integers(-112, -15)), 0))
+            else:
+                predictors.append((valid, int(rng.integers(-256, 256)), int(rng.integers(-128, 128))))
+        if lcu == 64:
+            predictors[0] = (1, -40, 0)
+            predictors[2] = (1, -64, 0)
+        builder.predictors.append(predictors)
+
+        # in 16 lines only the top blocks of quadrant 0 have a reference area, in the LCU to the left
+        left = builder.block_place(lcu, 0)[2] * 128
+        for block in (0, 1, 4, 5):
+            if lcu == 0 or rng.random() > 0.6:
+                continue
+            copy_from(builder, lcu, block, left - int(rng.integers(16, 65)), 0, rng)
+    return builder, {"lambda": 16, "rounds": 1, "control": 0x9, "flags": 1}
+
+
+def engine_tall(rng):
+    builder = PictureBuilder(rng, 16, 4100, 33, screen_background(rng))
+    builder.canvas[:, 16:] = 0
+    builder.canvas[4100:] = 0
+    for lcu in range(builder.lcus):
+        predictors = [(1, 0, -64)]
+        for _ in range(6):
+            valid = int(rng.random() < 0.5)
+            predictors.append((valid, int(rng.integers(-8, 1)), int(rng.integers(-120, -15))))
+        builder.predictors.append(predictors)
+        top = builder.block_place(lcu, 0)[3] * 128
+        for block in (32, 34, 40, 42):
+            if rng.random() > 0.7 or builder.block_place(lcu, block)[1] >= builder.height:
+                continue
+            copy_from(builder, lcu, block, 0, top + int(rng.integers(0, 49)), rng)
+    return builder, {"lambda": 16, "rounds": 1, "control": 0x9, "flags": 1}
+
+
+def engine_nopred_screen(rng):
+    builder = PictureBuilder(rng, 384, 256, 6, screen_background(rng))
+    for lcu in range(builder.lcus):
+        builder.predictors.append([(0, int(rng.integers(-256, 256)), int(rng.integers(-128, 128)))
+                                   for _ in range(7)])
+        for block in range(64):
+            if rng.random() > 0.5:
+                continue
+            position = builder.source(lcu, block, align=int(rng.choice([1, 4])))
+            if position is not None:
+                copy_from(builder, lcu, block, *position, rng)
+    return builder, {"lambda": 16, "rounds": 34, "control": 0xF, "flags": 0}
+
+
+def flat_tiles(rng):
+    def fill(shape):
+        values = rng.integers(0, 256, size=(shape[0] // 16, shape[1] // 16))
+        return np.kron(values, np.ones((16, 16), dtype=np.int64)).astype(np.uint8)
+    return fill
+
+
+def engine_nopred_copies(rng):
+    builder = PictureBuilder(rng, 384, 256, 6, flat_tiles(rng))
+    for lcu in range(builder.lcus):
+        builder.predictors.append([(0, 0, 0)] * 7)
+        for block in range(64):
+            position = builder.source(lcu, block, align=4)
+            if position is not None:
+                builder.copy(lcu, block, *position)
+    return builder, {"lambda": 16, "rounds": 34, "control": 0xF, "flags": 0}
+
+
 def write_engine_case(name, seed, build):
     start = time.time()
     rng = np.random.default_rng(seed)
@@ -438,6 +520,10 @@ ENGINE_CASES = [
     ("rounds_zero", 207, engine_rounds_zero),
     ("surplus", 208, engine_surplus),
     ("no_pattern", 209, engine_no_pattern),
+    ("wide_8448", 210, engine_wide),
+    ("tall_4100", 211, engine_tall),
+    ("nopred_screen", 212, engine_nopred_screen),
+    ("nopred_copies", 213, engine_nopred_copies),
 ]
 
 

@@ -10,14 +10,14 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(ROOT / "model"))
 
 from common import crc12, exp_golomb_bits, read_hex, to_signed, unpack_pixels  # noqa: E402
-from ibc_model import (LOCAL_PATTERN, check_engine_case, engine_id, pack_header, parse_header, result_word,  # noqa: E402
-                       surplus, surplus_flag, surplus_lcus, surplus_reads)
+from ibc_model import (LOCAL_PATTERN, check_engine_case, engine_id, pack_header, parse_header, read_engine_case,  # noqa: E402
+                       result_word, run_engine_case, surplus, surplus_flag, surplus_lcus, surplus_reads)
 from lane_model import check_lane_case, read_lane_case  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 LANE_CASES = ["basic", "ties", "lambda", "p8"]
 ENGINE_CASES = ["exact_small", "edge_2160", "row_offsets", "flat", "workload", "enables", "rounds_zero", "surplus",
-                "no_pattern"]
+                "no_pattern", "wide_8448", "tall_4100", "nopred_screen", "nopred_copies"]
 
 
 def bitwise_crc12(data):
@@ -307,11 +307,26 @@ def test_engine_cases_current():
 
 
 def test_engine_against_naive():
-    for name in ["exact_small", "edge_2160", "row_offsets", "enables", "rounds_zero", "surplus", "no_pattern"]:
+    for name in ["exact_small", "edge_2160", "row_offsets", "enables", "rounds_zero", "surplus", "no_pattern", "wide_8448",
+                 "tall_4100"]:
         folder = CASES / "engine" / name
         meta = read_hex(folder / "meta.hex")
         words = NaiveEngine(meta).run(read_hex(folder / "cur.hex"), read_hex(folder / "rec.hex"))
         assert words == read_hex(folder / "exp.hex"), name
+
+
+def test_wide_narrowed():
+    # the engine testbench also runs wide_8448 at 8,360 pixels, with the blocks right of the edge emptied
+    meta, current, reconstruction, expected = read_engine_case(CASES / "engine" / "wide_8448")
+    words, _ = run_engine_case([8360] + meta[1:], current, reconstruction)
+    narrowed = []
+    for index, word in enumerate(expected):
+        lcu, block = divmod(index // 42, 64)
+        if 128 * (lcu % 66) + block_position(block)[0] >= 8360:
+            word &= ~((1 << 95) | ((1 << 71) - 1))
+        narrowed.append(word)
+    assert words == narrowed
+    assert words != expected
 
 
 def counted_surplus(row, height):
