@@ -220,10 +220,10 @@ floorplan-check-selftest: place-lane
 
 # own checks of the routed block
 
-# each top reads the lane run of its own grade, and so does stepping 2
-SIGNOFF_CONFIGS := ibc_lane ibc_lane-1200 ibc_engine ibc_engine-1200 ibc_engine-eco1 ibc_engine-eco1-1200
+# each top reads the lane run of its own grade
+SIGNOFF_CONFIGS := ibc_lane ibc_lane-1200 ibc_engine ibc_engine-1200
 
-signoff: gds-lane views-lane gds-engine eco1-gds eco1-sources
+signoff: gds-lane views-lane gds-engine
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -236,9 +236,7 @@ own-checks:
 	for check in check-256x128 floorplan-check utilization vt-share flat-timing flat-timing-selftest scan-shift-lane scan-shift-engine \
 		xprop route-report route-report-selftest abstract-check abstract-check-selftest handoff-check handoff-check-selftest \
 		equivalence-lane equivalence-engine equivalence-selftest cycle-compare cycle-compare-selftest \
-		spares-check-lane spares-check-engine spares-selftest eco1-scan-shift eco1-xprop eco1-flat-timing \
-		eco1-vt-share eco1-equivalence eco1-compare eco1-compare-selftest handoff-check-eco1 eco1-cycle-compare \
-		eco1-cycle-compare-selftest eco1-bench-selftest; do \
+		spares-check-lane spares-check-engine spares-selftest bench-flag-selftest bench-p8 bench-count; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -414,11 +412,11 @@ xprop-selftest: cell-models
 		echo "selftest FAIL: a top without the reset of the write response passed"; exit 1; \
 	else echo "selftest PASS: the reset simulation refused a top without the reset of the write response"; fi
 
-# cycle-exact comparison with release 1.1
+# cycle-exact comparison with the RTL of stepping 3
 
 CYCLE_DIR := $(BUILD)/cycle_compare
-CYCLE_RELEASE := 5c62b0f
-CYCLE_REFERENCE := tests/cases/cycles/release_1_1.json
+CYCLE_RELEASE := 9ef628b
+CYCLE_REFERENCE := tests/cases/cycles/stepping_3.json
 CYCLE_CELLS = $(filter-out %/dff.v,$(wildcard $(KIT_VERILOG)/stdcell/*.v))
 
 # A run keeps close to two cores busy even with one thread, so two runs go
@@ -436,11 +434,11 @@ cycle-compare cycle-compare-reference cycle-compare-selftest: export CYCLE_SIMUL
 cycle-compare:
 	@rm -rf $(CYCLE_DIR)/current
 	@$(call cycle_compare,check,$(CYCLE_DIR)/current) --rtl rtl --reference $(CYCLE_REFERENCE) \
-		--reference-traces $(CYCLE_DIR)/release_1_1/traces
+		--reference-traces $(CYCLE_DIR)/reference/traces
 
-# writes the reference from the release's RTL alone
+# writes the reference from that commit's RTL alone
 cycle-compare-reference:
-	@$(call cycle_compare,reference,$(CYCLE_DIR)/release_1_1) --commit $(CYCLE_RELEASE) --out $(CYCLE_REFERENCE)
+	@$(call cycle_compare,reference,$(CYCLE_DIR)/reference) --commit $(CYCLE_RELEASE) --out $(CYCLE_REFERENCE)
 
 # The bad RTL is the top with res_valid of the first result word after each
 # reset held back one cycle. The check must refuse it on a trace difference.
@@ -449,7 +447,7 @@ cycle-compare-selftest:
 	@cp -r rtl $(CYCLE_DIR)/selftest/rtl
 	@python3 scripts/delay_first_result.py rtl/engine/merge.sv $(CYCLE_DIR)/selftest/rtl/engine/merge.sv
 	@if $(call cycle_compare,check,$(CYCLE_DIR)/selftest/work) --rtl $(CYCLE_DIR)/selftest/rtl --dut engine \
-		--reference $(CYCLE_REFERENCE) --reference-traces $(CYCLE_DIR)/release_1_1/traces > $(CYCLE_DIR)/selftest/compare.log; then \
+		--reference $(CYCLE_REFERENCE) --reference-traces $(CYCLE_DIR)/reference/traces > $(CYCLE_DIR)/selftest/compare.log; then \
 		echo "selftest FAIL: a top with its first result word one cycle late passed the cycle comparison"; exit 1; \
 	fi
 	@grep '^FAIL' $(CYCLE_DIR)/selftest/compare.log
@@ -460,15 +458,18 @@ cycle-compare-selftest:
 # The engine testbench at 8 pixels a cycle, the setting that was not chosen.
 # The package is copied with the other value, and the memories use the
 # project's own models, since the kit's OR each write into the old word.
+# LANE_COMMANDS lets run nopred count the commands at the lane ports, which
+# the sign-off build of the bench may not reach.
 P8_DIR := $(BUILD)/bench_p8
 P8_RTL = $(patsubst rtl/common/ibc_pkg.sv,$(P8_DIR)/ibc_pkg.sv,$(ENGINE_RTL))
-P8_RUNS ?= exact axi rows
+P8_RUNS ?= exact axi rows nopred
 
 bench-p8: cell-models
 	@mkdir -p $(P8_DIR)
 	@sed 's/PIXELS_PER_CYCLE = 16;/PIXELS_PER_CYCLE = 8;/' rtl/common/ibc_pkg.sv > $(P8_DIR)/ibc_pkg.sv
 	@grep -q 'PIXELS_PER_CYCLE = 8;' $(P8_DIR)/ibc_pkg.sv
-	@printf '%s\n' $(CELL_MODELS) $(sort $(wildcard tb/models/*.sv)) $(P8_RTL) tb/engine/ibc_engine_tb.sv > $(P8_DIR)/files.f
+	@printf '%s\n' +define+LANE_COMMANDS $(CELL_MODELS) $(sort $(wildcard tb/models/*.sv)) $(P8_RTL) tb/engine/ibc_engine_tb.sv \
+		> $(P8_DIR)/files.f
 	@for run in $(P8_RUNS); do \
 		$(call simulate,$(P8_DIR)/files.f,ibc_engine_tb,$(P8_DIR)/$$run.log,+test=$$run +pixels=8 +period_ns=0.909) || exit 1; \
 		grep -qx 'BENCH PASS' $(P8_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(P8_DIR)/$$run.log || { tail -5 $(P8_DIR)/$$run.log; echo "bench-p8: $$run failed"; exit 1; }; \
@@ -485,6 +486,45 @@ bench-lane-p8: cell-models
 	@grep -qx 'BENCH PASS' $(P8_DIR)/lane/p8.log && ! grep -q 'BENCH FAIL' $(P8_DIR)/lane/p8.log \
 		|| { tail -5 $(P8_DIR)/lane/p8.log; echo "bench-lane-p8: failed"; exit 1; }
 	@echo "bench-lane-p8: passed"
+
+# Run nopred at 16 pixels a cycle with the command count at the lane ports,
+# which the sign-off build of the bench leaves out.
+COUNT_DIR := $(BUILD)/bench_count
+
+bench-count: cell-models
+	@mkdir -p $(COUNT_DIR)
+	@printf '%s\n' +define+LANE_COMMANDS $(CELL_MODELS) $(sort $(wildcard tb/models/*.sv)) $(ENGINE_RTL) tb/engine/ibc_engine_tb.sv \
+		> $(COUNT_DIR)/files.f
+	@$(call simulate,$(COUNT_DIR)/files.f,ibc_engine_tb,$(COUNT_DIR)/nopred.log,+test=nopred +period_ns=0.909)
+	@grep -qx 'BENCH PASS' $(COUNT_DIR)/nopred.log && ! grep -q 'BENCH FAIL' $(COUNT_DIR)/nopred.log \
+		|| { tail -5 $(COUNT_DIR)/nopred.log; echo "bench-count: nopred failed"; exit 1; }
+	@grep -E 'candidates|FIGURE' $(COUNT_DIR)/nopred.log
+	@echo "bench-count: passed"
+
+# The bench must refuse a top that takes the surplus flag into STATUS one core
+# cycle late. Only the flag runs that read it at the edges where it changes are
+# made, and each of them must fail on the flag.
+FLAG_SELFTEST_DIR := $(BUILD)/selftest/bench_flag
+FLAG_SELFTEST_RTL := $(patsubst rtl/%,$(FLAG_SELFTEST_DIR)/rtl/%,$(ENGINE_RTL))
+FLAG_SELFTEST_RUNS := flag_rows flag_clear flag_meet
+
+.PHONY: bench-flag-selftest bench-count
+
+bench-flag-selftest: SIM_THREADS = 1
+bench-flag-selftest: cell-models
+	@rm -rf $(FLAG_SELFTEST_DIR) && mkdir -p $(FLAG_SELFTEST_DIR)
+	@cp -r rtl $(FLAG_SELFTEST_DIR)/rtl
+	@python3 scripts/surplus_late.py rtl/engine/axi_regfile.sv $(FLAG_SELFTEST_DIR)/rtl/engine/axi_regfile.sv
+	@printf '%s\n' $(CELL_MODELS) $(sort $(wildcard tb/models/*.sv)) $(FLAG_SELFTEST_RTL) \
+		tb/engine/ibc_engine_tb.sv > $(FLAG_SELFTEST_DIR)/files.f
+	@for run in $(FLAG_SELFTEST_RUNS); do \
+		log=$(FLAG_SELFTEST_DIR)/$$run.log; \
+		$(call simulate,$(FLAG_SELFTEST_DIR)/files.f,ibc_engine_tb,$$log,+test=$$run +period_ns=0.909) > /dev/null; \
+		grep -q '^BENCH FAIL' $$log && grep -q '^ERROR cycle [0-9]*: .*surplus' $$log \
+			|| { echo "selftest FAIL: run $$run passed a top with the surplus flag read one core cycle late ($$log)"; exit 1; }; \
+		echo "$$run: $$(grep -m 1 '^ERROR cycle' $$log)"; \
+	done
+	@echo "selftest PASS: the bench refused a top with the surplus flag read one core cycle late"
 
 include tools/check.mk
 
@@ -511,12 +551,9 @@ ci-simulations:
 	python3 tests/test_model.py
 	signoff run signoff/ibc_lane-1200.toml --only lock,design --out $(CI_DIR)/ibc_lane-1200
 	signoff run signoff/ibc_engine-1200.toml --only lock,design --out $(CI_DIR)/ibc_engine-1200
-	$(MAKE) -j 1 eco1-sources
-	signoff run signoff/ibc_engine-eco1.toml --only lock,design,bench -j 2 --out $(CI_DIR)/ibc_engine-eco1
-	signoff run signoff/ibc_engine-eco1-1200.toml --only lock,design --out $(CI_DIR)/ibc_engine-eco1-1200
-	$(MAKE) -j 1 eco1-bench-selftest
-	$(MAKE) -j 1 cycle-compare cycle-compare-selftest eco1-cycle-compare eco1-cycle-compare-selftest
-	$(MAKE) -j 1 bench-p8 bench-lane-p8 xprop-rtl xprop-selftest
+	$(MAKE) -j 1 bench-flag-selftest
+	$(MAKE) -j 1 cycle-compare cycle-compare-selftest
+	$(MAKE) -j 1 bench-p8 bench-count bench-lane-p8 xprop-rtl xprop-selftest
 
 ci-flow:
 	$(MAKE) -j 1 place-check-lane place-check-selftest place-engine spares-selftest
@@ -580,4 +617,3 @@ equivalence-lane-placed: scan-netlist-lane
 	@tail -3 $(LANE_DIR)/equivalence_placed.log
 
 include flow/handoff.mk
-include eco/eco1.mk

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the stepping 2 register file with the surplus flag registered once more before the read mux."""
+"""Copy the register file with the surplus flag registered once more before the read mux."""
 
 import argparse
 import sys
