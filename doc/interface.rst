@@ -96,7 +96,8 @@ Engine ports
 
 Every valid/ready interface transfers a beat in a cycle where both are high. A
 source holds its beat and valid until the transfer. ``cur_ready``,
-``rec_ready`` and ``res_valid`` never depend combinationally on an input.
+``rec_ready`` and ``res_valid`` never depend combinationally on an input
+other than ``core_rst_n``.
 
 Current pixels
 --------------
@@ -105,10 +106,8 @@ Each LCU enters as one header beat followed by its 64 blocks in z-order, 16
 beats a block, one 16-pixel row a beat, row 0 first. Streams always carry whole
 LCUs, with pixels outside the picture as padding of any value.
 
-The top exists in two steppings, which differ only where this document says
-so. Stepping 1 is the base layout. Stepping 2 is the same layout changed in
-metal only, and adds the surplus flag of ``STATUS``. Software tells them apart
-by ``ID``.
+This document describes stepping 3 of the top. Software tells the steppings
+apart by ``ID``, and `Earlier steppings`_ lists where steppings 1 and 2 differ.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -127,7 +126,8 @@ by ``ID``.
      - reserved, ignored
 
 LCUs are counted in raster order from the last picture start. The LCU row holds
-ceil(width / 128) LCUs. The engine takes the picture size at each picture
+ceil(width / 128) LCUs. A width of 0 puts every LCU in a row of its own, with
+all its words empty. The engine takes the picture size at each picture
 start, and lambda, the round budget and the enables at each header beat, and
 carries them with that LCU through search and merge. A register write therefore
 takes effect at the next header beat (picture size: the next picture start),
@@ -137,10 +137,11 @@ A stream that carries more LCUs than the picture has is neither stopped nor
 flagged. Each surplus LCU is taken like any other. Its header and 1,024 beats
 are accepted, its four reconstruction quadrants must follow, ``STATUS`` shows
 the engine busy while it is inside, and ``LCU_COUNT`` counts it once it has
-left. The engine writes 2,688 empty words for it, whose LCU column and row
-fields carry the count past the picture (row ceil(height / 128) and below,
-modulo 32). No response marks the error. Stepping 1 has no status bit for it,
-and stepping 2 sets ``STATUS.surplus`` (see Surplus flag). The next picture start
+left. The engine writes 2,688 empty words for it, at any count past the
+picture. Their LCU column and row fields carry the count past the picture (row
+ceil(height / 128) and below), modulo 64 and 32 as in every result word. No
+response marks the error, and the engine sets ``STATUS.surplus`` (see `Surplus
+flag`_). The next picture start
 restarts the count at column 0 and row 0, so the following picture is searched
 normally, and a core reset clears it as well. Hash entries made from the
 surplus reconstruction stay in the tables and can give hits in the next
@@ -190,9 +191,9 @@ order: for each sub-block i (the 4x4 sub-blocks 0 to 15, the 8x8 sub-blocks as
    * - [87:82]
      - block index b in the LCU
    * - [81:76]
-     - LCU column
+     - LCU column, modulo 64
    * - [75:71]
-     - LCU row
+     - LCU row, modulo 32
    * - [70:62]
      - dx (9-bit two's complement)
    * - [61:54]
@@ -213,7 +214,8 @@ Registers
 The register file is in the ``axi_clk`` domain. Addresses are byte addresses
 of 32-bit registers; bits [1:0] of an address are ignored. Writes use
 ``axi_wstrb`` byte by byte. A write to a read-only or unused address is ignored,
-and a read of an unused address returns 0. Both responses are OKAY. The slave
+and a read of an unused address returns 0. Bits outside the fields read 0 and
+ignore writes. Both responses are OKAY. The slave
 takes a write when address and data are both valid, and holds one write and one
 read at a time.
 
@@ -228,7 +230,7 @@ read at a time.
    * - 0x000
      - ``ID``
      - RO
-     - 0x1BC50001 (stepping 1), 0x1BC50002 (stepping 2)
+     - 0x1BC50003
      - [31:16] block code 0x1BC5, [15:0] revision, which counts the stepping
    * - 0x004
      - ``CONTROL``
@@ -252,20 +254,25 @@ read at a time.
      - [5:0] round budget R; 0 acts as 1
    * - 0x014
      - ``STATUS``
-     - RO, bit 2 W1C in stepping 2
+     - RO, bit 2 W1C
      - 
-     - [0] hash clear running, [1] idle (no LCU in the engine and the output
-       FIFO empty), [2] surplus (stepping 2; reads 0 in stepping 1)
+     - [0] hash clear running, [1] idle (no LCU between its header beat and its
+       last result word, and the output FIFO empty), [2] surplus
    * - 0x018
      - ``LCU_COUNT``
      - RO
      - 0
      - [15:0] LCUs whose last result word has left, modulo 2^16
 
+An AXI read takes its register at the edge that ends its address handshake
+cycle. ``LCU_COUNT`` and ``STATUS.idle`` change at the core edge after the one
+that takes an LCU's last result word, so a read taken at that edge returns the
+old value.
+
 Surplus flag
 ~~~~~~~~~~~~
 
-In stepping 2, ``STATUS.surplus`` is set when the engine loads an LCU that lies
+``STATUS.surplus`` is set when the engine loads an LCU that lies
 wholly below the picture, and stays set until software writes 1 to it or a core
 reset. The flag is a register in the ``core_clk`` domain and is read like the
 other status bits.
@@ -273,29 +280,24 @@ other status bits.
 The engine judges each LCU from the registers that hold its header settings,
 never from the header beat as it arrives. If the LCU's header beat is accepted
 in core cycle n, the flag is set in cycle n + 3 and holds 1 from cycle n + 4
-on. An AXI read takes ``STATUS`` at the edge that ends its address handshake
-cycle. A read taken at an edge after the end of cycle n + 3 returns 1, and one
+on. A read taken at an edge after the end of cycle n + 3 returns 1, and one
 taken at the edge that ends cycle n + 3 may return either value, because the
 flag changes at that edge.
 
 The LCU is surplus when 128 r >= H, where r is its LCU row and H is the
 picture height taken at the picture start (not ``PICTURE_SIZE`` as it reads
 when the LCU is loaded, which software may already have rewritten for the next
-picture). The row is counted in five bits, which wrap from row 31 to row 0, and
-a sixth bit that the wrap sets and a picture start clears. An LCU in row r is
-therefore compared as row r for r up to 63, and as row 32 + (r mod 32) beyond.
-The flag is exact for every LCU in rows 0 to 63. For a picture of height up to
-8,064 lines the first surplus LCU lies in row ceil(H / 128), which is 63 at
-most, so it always sets the flag. For a picture taller than 8,064 lines no LCU
-is taken as surplus and the flag is never set. A height of 0 makes every LCU
-surplus.
+picture). The row is counted as in the specification (Coordinates), so every
+row from 128 on compares as at least 128, which is below every picture. The
+flag is therefore exact at every height and every count past the picture. A
+height of 0 makes every LCU surplus.
 
 A write to ``STATUS`` with ``axi_wstrb[0]`` and ``axi_wdata[2]`` both set
 clears the flag. The write is decoded into an ``axi_clk`` register at the end
 of the handshake cycle, and clears the flag in the two core cycles of the next
 AXI cycle (the clear's AXI cycle). A write of 0 to bit 2, a write with
 ``axi_wstrb[0]`` low and a write to any other address leave the flag as it is.
-Bits 0 and 1 of ``STATUS`` are read only in both steppings.
+Bits 0 and 1 of ``STATUS`` are read only.
 
 Set wins over clear. When the set falls in either of the two core cycles of the
 clear, the flag ends set. A set in an earlier core cycle is cleared. With no set
@@ -306,7 +308,7 @@ clear's first core cycle, so the flag goes to 0 only at the end of the clear's
 AXI cycle, and a read taken at that edge may return either value. In every case
 without a later set, reads taken after the clear's AXI cycle return 0.
 
-A picture start clears the sixth row bit and leaves the flag as it is. The
+A picture start restarts the row count and leaves the flag as it is. The
 flag's register is a member of a scan chain, so a scan shift overwrites it,
 and the core reset that must follow any shift clears it.
 
@@ -328,15 +330,22 @@ two cycles of its clock after the port rises.
      - every core register: lanes, window queues, lane bests, current-LCU
        buffer state, dispatcher, merge, output FIFO, ``LCU_COUNT``; then both
        hash tables are cleared, one bucket a cycle, 2,048 cycles
-     - ``cur_ready``, ``rec_ready`` low during reset and the clear; ``res_valid``
-       low during reset
+     - ``cur_ready``, ``rec_ready`` low during reset and the clear, so
+       ``cur_ready`` rises at the 2,051st core edge after ``core_rst_n``
+       rises; ``res_valid`` low during reset
    * - ``axi_rst_n`` alone
      - 4 cycles of ``axi_clk``
      - the register file, to the reset values above
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
        ``axi_rvalid`` low during reset
 
-In stepping 2, a core reset clears ``STATUS.surplus``, and a read in the
+The ports of this table fall as soon as their reset is asserted. The core
+registers clear at the second core edge after ``core_rst_n`` falls, because the
+reset reaches them through registered copies, so a read taken at either of the
+first two edges can still return the values before the reset. From then until
+the clear ends, ``STATUS`` reads 0x3 and ``LCU_COUNT`` 0.
+
+A core reset clears ``STATUS.surplus``, and a read in the
 first AXI cycle after the core reset ends returns 0 in bit 2. An AXI reset
 alone leaves the flag as it is, since the flag is in the core domain, and a
 clear whose write was taken before the AXI reset began still acts. With both
@@ -346,8 +355,39 @@ cycle after either reset ends.
 
 A core reset alone leaves the register file and its AXI traffic untouched. An
 AXI reset alone leaves the LCUs in the engine on the settings they captured;
-the next header beat captures the reset values. Window and hash contents after
-a core reset are stale, so the first LCU after it must be a picture start.
+the next header beat captures the reset values. Window contents after a core
+reset are stale and the hash tables empty, so the first LCU after it must be a
+picture start.
+
+Earlier steppings
+~~~~~~~~~~~~~~~~~
+
+Steppings 1 and 2 share one base layout, and stepping 2 changed it in metal
+only. Stepping 3 is a new layout of the top on the same lanes. Where the
+earlier steppings differ from this document:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping
+     - ``ID``
+     - differences
+   * - 1
+     - 0x1BC50001
+     - ``STATUS`` bit 2 reads 0 and ignores writes. An LCU in column 64 or
+       beyond is searched as column mod 64, with its left LCU and its right
+       edge judged from that column. An LCU in row 32 or beyond is searched as
+       row mod 32, so blocks below the picture can be searched and lines below
+       it taken as inside. Without a legal predictor the local pattern centres
+       on the block plus (-64, 0) in every quadrant, which leaves the blocks of
+       quadrants 1 and 3, and of quadrant 2 in the first LCU column, without
+       local-pattern candidates.
+   * - 2
+     - 0x1BC50002
+     - As stepping 1, except that ``STATUS.surplus`` works as above with the
+       row counted in five bits and a sixth that the wrap sets: row r compares
+       as r up to 63 and as 32 + (r mod 32) beyond, so the flag is exact for
+       heights up to 8,064 lines and never set for taller pictures.
 
 Lane ports
 ----------
@@ -507,5 +547,7 @@ Meeting requests
      - a write and a read of one register in one cycle
      - the read returns the value before the write
    * - AXI register against the core
-     - a write and a header beat in one core cycle
-     - the header beat captures the value before the write
+     - a write and a header beat at the edge that ends the write's handshake
+       cycle
+     - the header beat captures the value before the write, as does one taken
+       earlier; one taken at any later edge captures the new value

@@ -155,8 +155,10 @@ It is counted on in raster order, so it lies in row ceil(height / 128) or below,
 and each of its blocks is wholly outside the picture (see `Candidates`_). Its
 reconstruction is still needed for the schedule below, and is written into the
 windows and inserted into the hash tables like that of any other LCU. The LCU
-row is counted in five bits, so an LCU that would lie in row 32 is searched as
-row 0 again.
+column is counted in seven bits and the row in eight, whose top bit is set by
+the count past row 127 and held until the next picture start. Every LCU from
+row 128 on therefore lies below the picture, since a height has at most 16,383
+lines, so a surplus LCU at any count gets only empty words.
 
 Reference area and schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -167,7 +169,9 @@ Three rules make the results independent of input timing, except where stated.
    when the reconstruction of quadrant s-2 is complete: every beat accepted,
    every lane showing ``win_idle`` after its last beat, and every hash insert
    written. No beat of quadrant s-1 is sent to the lanes or the hash generator
-   until the search of quadrant s has started.
+   until the search of quadrant s has started. The search of a quadrant starts
+   when the dispatcher begins the candidate list and hash lookups of its first
+   block.
 2. Reconstruction of quadrant s is accepted only after the last window read of
    quadrant s-1.
 3. A candidate at (X, Y) is valid only when all its pixels lie inside the
@@ -241,7 +245,11 @@ order and range-checks each by rule 3, dropping those that fail:
 4. the local pattern: the centre, then the square rings 1 to 15 around it, 961
    positions in all (enable bit 3). The centre is the block plus the vector of
    the first predictor that is marked valid and passes rule 3 for this block,
-   whatever enable bit 0 says, or the block plus (-64, 0) when there is none.
+   whatever enable bit 0 says. When there is none, the centre is the block
+   moved into its quadrant's reference area: the block plus (-64, 0) in
+   quadrant 0, (-128, 64) in quadrant 1 and (0, -64) in quadrants 2 and 3.
+   In quadrants 2 and 3 that area lies in the current LCU, so these centres
+   hold at the picture's left edge too.
    Ring k starts at offset (-k, -k) and walks along the top edge to (k, -k),
    down the right edge to (k, k), back along the bottom edge to (-k, k) and up
    the left edge to (-k, -k+1), 8k offsets in all.
