@@ -39,7 +39,7 @@
     "plusargs": [
       "+test=workload",
       "+test=exact",
-      "+test=edge+rows",
+      "+test=edge+rows+edges",
       "+test=flat+surplus",
       "+test=enables",
       "+test=backpressure +seed=3",

@@ -143,7 +143,7 @@ ceil(height / 128) and below), modulo 64 and 32 as in every result word. No
 response marks the error, and the engine sets ``STATUS.surplus`` (see `Surplus
 flag`_). The next picture start
 restarts the count at column 0 and row 0, so the following picture is searched
-normally, and a core reset clears it as well. Hash entries made from the
+normally. Hash entries made from the
 surplus reconstruction stay in the tables and can give hits in the next
 picture, as entries of any earlier LCU can.
 
@@ -290,7 +290,8 @@ when the LCU is loaded, which software may already have rewritten for the next
 picture). The row is counted as in the specification (Coordinates), so every
 row from 128 on compares as at least 128, which is below every picture. The
 flag is therefore exact at every height and every count past the picture. A
-height of 0 makes every LCU surplus.
+height of 0 makes every LCU surplus. A width of 0 puts LCU n in row n, so the
+flag is set from LCU ceil(H / 128) on, although every LCU's words are empty.
 
 A write to ``STATUS`` with ``axi_wstrb[0]`` and ``axi_wdata[2]`` both set
 clears the flag. The write is decoded into an ``axi_clk`` register at the end

@@ -247,9 +247,13 @@ order and range-checks each by rule 3, dropping those that fail:
    the first predictor that is marked valid and passes rule 3 for this block,
    whatever enable bit 0 says. When there is none, the centre is the block
    moved into its quadrant's reference area: the block plus (-64, 0) in
-   quadrant 0, (-128, 64) in quadrant 1 and (0, -64) in quadrants 2 and 3.
-   In quadrants 2 and 3 that area lies in the current LCU, so these centres
-   hold at the picture's left edge too.
+   quadrant 0, (-128, min(64, Sy - 16 - by)) in quadrant 1 and (0, -64) in
+   quadrants 2 and 3, where Sy is the LCU's height inside the picture (at most
+   128) and by the block's y in the LCU. In quadrant 1 the move down thus stops
+   at the last candidate row of a partial LCU row. Quadrant 2 takes (-64, 0)
+   instead when the LCU's width inside the picture is under 16 pixels, since
+   no candidate fits in its own column then. The centres of quadrants 2 and 3
+   lie in the current LCU and so also serve the picture's first LCU column.
    Ring k starts at offset (-k, -k) and walks along the top edge to (k, -k),
    down the right edge to (k, k), back along the bottom edge to (-k, k) and up
    the left edge to (-k, -k+1), 8k offsets in all.

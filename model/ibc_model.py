@@ -9,8 +9,6 @@ LCU = 128
 QUADRANT = 64
 LANES = 4
 BLOCK_OFFSETS = [(0, 0), (8, 0), (0, 8), (8, 8)]
-# pattern centre without a legal predictor, by quadrant: the block's position moved into its reference area
-NO_PREDICTOR_CENTRE = [(-64, 0), (-128, 64), (0, -64), (0, -64)]
 LOCAL_RINGS = 15
 STEPPING_ID = {1: 0x1BC50001, 2: 0x1BC50002, 3: 0x1BC50003}
 SURPLUS_SET_DELAY = 3
@@ -171,6 +169,18 @@ class Engine:
         hit_column = column if parity == column % 2 else column - 1
         return hit_column * LCU + 4 * (entry & 31), row * LCU + 4 * ((entry >> 5) & 31)
 
+    def fallback_centre(self, block_x, block_y, column, row, q):
+        """Pattern centre without a legal predictor: the block moved into its quadrant's reference area."""
+        span_x = min(LCU, self.width - column * LCU)
+        span_y = min(LCU, self.height - row * LCU)
+        if q == 0:
+            return (-64, 0)
+        if q == 1:
+            return (-128, min(64, span_y - 16 - (block_y - row * LCU)))
+        if q == 2 and span_x < 16:
+            return (-64, 0)
+        return (0, -64)
+
     def candidate_list(self, current, block_x, block_y, predictors, column, row, q):
         listed = []
         if self.control & 1:
@@ -190,7 +200,7 @@ class Engine:
                     x, y = self.hit_position(entry, column, row)
                     listed.append((x, y - r, "string hash"))
         if self.control & 8:
-            centre = NO_PREDICTOR_CENTRE[q]
+            centre = self.fallback_centre(block_x, block_y, column, row, q)
             for valid, dx, dy in predictors:
                 if valid and self.in_reference(block_x + dx, block_y + dy, column, row, q):
                     centre = (dx, dy)

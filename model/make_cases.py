@@ -474,6 +474,19 @@ def engine_nopred_copies(rng):
     return builder, {"lambda": 16, "rounds": 34, "control": 0xF, "flags": 0}
 
 
+def engine_edges(rng):
+    # a last LCU column 8 pixels wide and a last LCU row of 96 lines, no valid predictor: blocks of quadrant 2 of
+    # the last column copy the left LCU's quadrant 3, and blocks of quadrant 1 copy the left LCU below line 64
+    builder = PictureBuilder(rng, 264, 96, 3, screen_background(rng))
+    for lcu in range(builder.lcus):
+        builder.predictors.append([(0, 0, 0)] * 7)
+    for block in (32, 34, 40, 42):
+        builder.copy(2, block, 128 + 64 + 8, 64 + 4 * (block % 8))
+    for block in (24, 25, 26, 27):
+        builder.copy(1, block, 40, 72)
+    return builder, {"lambda": 16, "rounds": 34, "control": 0x8, "flags": 1}
+
+
 def write_engine_case(name, seed, build):
     start = time.time()
     rng = np.random.default_rng(seed)
@@ -524,6 +537,7 @@ ENGINE_CASES = [
     ("tall_4100", 211, engine_tall),
     ("nopred_screen", 212, engine_nopred_screen),
     ("nopred_copies", 213, engine_nopred_copies),
+    ("edges_264x96", 214, engine_edges),
 ]
 
 

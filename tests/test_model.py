@@ -17,7 +17,7 @@ from lane_model import check_lane_case, read_lane_case  # noqa: E402
 CASES = ROOT / "tests" / "cases"
 LANE_CASES = ["basic", "ties", "lambda", "p8"]
 ENGINE_CASES = ["exact_small", "edge_2160", "row_offsets", "flat", "workload", "enables", "rounds_zero", "surplus",
-                "no_pattern", "wide_8448", "tall_4100", "nopred_screen", "nopred_copies"]
+                "no_pattern", "wide_8448", "tall_4100", "nopred_screen", "nopred_copies", "edges_264x96"]
 
 
 def bitwise_crc12(data):
@@ -148,6 +148,11 @@ class NaiveEngine:
             if check == key >> 11:
                 yield (column if parity == column % 2 else column - 1) * 128 + x, row * 128 + y
 
+    def fallback(self, block_x, block_y, column, row, q):
+        room_x = min(128, self.width - 128 * column)
+        room_y = min(128, self.height - 128 * row) - 16 - (block_y - 128 * row)
+        return [(-64, 0), (-128, min(64, room_y)), (-64, 0) if room_x < 16 else (0, -64), (0, -64)][q]
+
     def legal(self, x, y, column, row, q):
         if x < 0 or y < 0 or x + 16 > self.width or y + 16 > self.height:
             return False
@@ -183,7 +188,7 @@ class NaiveEngine:
             if self.control & 8:
                 centre = next(((dx, dy) for valid, dx, dy in predictors
                                if valid and self.legal(block_x + dx, block_y + dy, column, row, q)),
-                              [(-64, 0), (-128, 64), (0, -64), (0, -64)][q])
+                              self.fallback(block_x, block_y, column, row, q))
                 candidates += [(block_x + centre[0] + dx, block_y + centre[1] + dy) for dx, dy in ring_walk()]
             candidates = [item for item in candidates if self.legal(*item, column, row, q)][:4 * self.rounds]
         lanes = []
@@ -308,7 +313,7 @@ def test_engine_cases_current():
 
 def test_engine_against_naive():
     for name in ["exact_small", "edge_2160", "row_offsets", "enables", "rounds_zero", "surplus", "no_pattern", "wide_8448",
-                 "tall_4100"]:
+                 "tall_4100", "edges_264x96"]:
         folder = CASES / "engine" / name
         meta = read_hex(folder / "meta.hex")
         words = NaiveEngine(meta).run(read_hex(folder / "cur.hex"), read_hex(folder / "rec.hex"))

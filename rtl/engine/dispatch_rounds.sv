@@ -290,10 +290,17 @@ module dispatch_rounds #(
 
   // local pattern centre
   // without a legal predictor the pattern is centred on the block's own
-  // position moved into its quadrant's reference area.
+  // position moved into its quadrant's reference area. in quadrant 1 the move
+  // down stops at the last candidate row of a partial LCU row, and in quadrant
+  // 2 a last column too narrow for a candidate sends it into the left LCU.
   logic              centre_found;
   logic signed [9:0] fallback_x;
   logic signed [8:0] fallback_y;
+  logic [6:0]        checked_y;
+  logic signed [9:0] room_y;
+
+  assign checked_y = {checked.block[5], checked.block[3], checked.block[1], 4'd0};
+  assign room_y = $signed({2'b00, span_y}) - 10'sd16 - $signed({3'b000, checked_y});
 
   always_comb begin
     case (checked.block[5:4])
@@ -303,7 +310,11 @@ module dispatch_rounds #(
       end
       2'd1: begin
         fallback_x = -10'sd128;
-        fallback_y = 9'sd64;
+        fallback_y = (room_y < 10'sd64) ? room_y[8:0] : 9'sd64;
+      end
+      2'd2: begin
+        fallback_x = (span_x < 8'd16) ? -10'sd64 : 10'sd0;
+        fallback_y = (span_x < 8'd16) ? 9'sd0 : -9'sd64;
       end
       default: begin
         fallback_x = 10'sd0;
