@@ -415,7 +415,7 @@ xprop-selftest: cell-models
 # cycle-exact comparison with the RTL of stepping 3
 
 CYCLE_DIR := $(BUILD)/cycle_compare
-CYCLE_RELEASE := 9ef628b
+CYCLE_RELEASE := e421dcf
 CYCLE_REFERENCE := tests/cases/cycles/stepping_3.json
 CYCLE_CELLS = $(filter-out %/dff.v,$(wildcard $(KIT_VERILOG)/stdcell/*.v))
 
