@@ -40,10 +40,10 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports
 set_case_analysis 0 [get_ports test_mode]
 
-# The reset inputs feed only their synchronizers, and later repair can fold
-# their port buffers away, which leaves the port on a register pin. Their
-# nets are kept as buffered here.
-foreach port [get_ports -quiet {core_rst_n axi_rst_n rst_n}] {
+# The top's asynchronous reset inputs feed only their synchronizers, and
+# later repair can fold their port buffers away, which leaves the port on a
+# register pin. Their nets are kept as buffered here.
+foreach port [get_ports -quiet {core_rst_n axi_rst_n}] {
     set_dont_touch [get_nets -of_objects $port]
 }
 
