@@ -296,3 +296,53 @@ same way.
        changed layout. No fill is removed and no cell is placed.
      - ``frozen`` of ``ibc_engine-eco1`` and ``ibc_engine-eco1-1200``, and flat
        timing at both grades on the changed top
+
+Findings of the review of stepping 3
+------------------------------------
+
+Stepping 3 lays the top out again with the LCU column and row counted at full
+width, the pattern centres without a legal predictor moved by quadrant, and
+the surplus flag in its RTL. The change was reviewed in the same way, with the
+RTL, the model and the engine bench simulated at picture sizes around the
+limits. The counters, spans, vector fields, the flag's timing and the result
+fields gave no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - In a picture of 264x96 without a valid predictor, the centre
+       (-128, 64) of quadrant 1 puts every candidate of blocks 24 to 31 below
+       line 95, although the left LCU holds legal positions at lines 64 to 80.
+     - minor
+     - Quadrant 1 moves down by min(64, Sy - 16 - by) (Specification,
+       Candidates).
+     - engine bench, run ``edges``
+   * - T2
+     - In a last LCU column 1 to 15 pixels wide, the centre (0, -64) of
+       quadrant 2 leaves no candidate that fits, where stepping 1's (-64, 0)
+       found the copy in the left LCU.
+     - minor
+     - Quadrant 2 takes (-64, 0) when the LCU's width inside the picture is
+       under 16 pixels.
+     - engine bench, run ``edges``
+   * - T3
+     - With a width of 0, LCUs 0 to ceil(H / 128) - 1 do not set the surplus
+       flag, which the interface specification called exact at every count.
+     - minor
+     - The interface specification says where the flag starts for a width of
+       0 (Surplus flag).
+     - document only
+   * - T4
+     - The interface specification said that a core reset restarts the LCU
+       count, but the count has no reset.
+     - minor
+     - The sentence is removed. The first LCU after a core reset must be a
+       picture start, which restarts the count.
+     - document only

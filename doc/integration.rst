@@ -9,11 +9,11 @@ the chip are listed under `Hand-off views`_.
 
 The block is signed off at two grades on the same layouts: 1.1 GHz
 (``core_clk`` 909 ps) and 1.2 GHz (833 ps), see `Grades`_. Measured figures are
-from the base layouts of RTL commit ``5c62b0f`` with spare cells, as signed
-off in the runs of release 1.3.1: plain ``make signoff`` from a clean clone of
-commit ``0686ab6`` (run record *Spare cells and the first metal-only change*,
-section Release 1.3.1), whose figures equal those of release 1.3. Figures of stepping 2 are in `Steppings`_. Each table names the
-run that made its figures:
+from the layouts of stepping 3, RTL commit ``e421dcf`` with spare cells, as
+signed off in the runs of release 1.4: ``make signoff`` with ``--record`` from
+a clean clone of commit ``cc2d4ed`` (run record *Stepping 3: LCU column and row
+at full width, pattern centres by quadrant*). Each table names the run that
+made its figures:
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ each edge. The supply pins are not listed.
 
    ibc_engine 450.144 209.520
    south M5     5.004 input  clk
-   west  M4   157.500 input  cur_valid
+   west  M4   182.268 input  cur_valid
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -129,9 +129,9 @@ not checked on the resets, as in the block's constraints. The budgets are in
 ``tests/cases/handoff/chip.func.sdc``.
 
 The chip trial and the constraints run at each grade, with the constraints
-of that grade. The figures are from the hand-off check run of release 1.3.1
-(``make handoff-check`` within ``make signoff`` from the clean clone of commit
-``0686ab6``, logs in ``build/handoff_check/``).
+of that grade. The figures are from the hand-off check run of release 1.4
+(``make handoff-check`` within ``make signoff`` with ``--record`` from a clean
+clone of commit ``cc2d4ed``, logs in ``build/handoff_check/``).
 
 .. list-table::
    :header-rows: 1
@@ -157,16 +157,16 @@ of that grade. The figures are from the hand-off check run of release 1.3.1
      - the chip netlist links to the abstract and the slow view, every port
        bit has a timing port, and every register on a timed pin meets setup
        and hold
-     - 1.1 GHz: worst setup +98.3 ps, worst hold +48.2 ps; 1.2 GHz: worst
-       setup +22.3 ps, worst hold +48.2 ps (setup on the reconstruction inputs,
-       hold on the current-LCU inputs)
+     - 1.1 GHz: worst setup +82.4 ps, worst hold +50.2 ps; 1.2 GHz: worst
+       setup +6.4 ps, worst hold +50.2 ps (setup and hold on the
+       reconstruction inputs)
    * - chip timing, TT
      - the same with the typical view
-     - 1.1 GHz: +190.5 ps, +30.3 ps; 1.2 GHz: +114.5 ps, +30.3 ps
+     - 1.1 GHz: +178.5 ps, +32.9 ps; 1.2 GHz: +102.5 ps, +32.9 ps
    * - chip timing, FF
      - the same with the fast view
-     - 1.1 GHz: +237.9 ps, +19.3 ps; 1.2 GHz: +161.9 ps, +19.3 ps
-       (setup on the reconstruction inputs, hold on the current-LCU inputs)
+     - 1.1 GHz: +231.9 ps, +20.3 ps; 1.2 GHz: +155.9 ps, +20.3 ps
+       (setup and hold on the reconstruction inputs)
    * - untimed pins
      - the pins without arcs in each timing view are exactly the ports that no
        path of the netlist reaches in ``func`` at SS
@@ -175,10 +175,10 @@ of that grade. The figures are from the hand-off check run of release 1.3.1
    * - constraints
      - both modes read onto the delivered netlists and parasitics, flat, find
        every name, leave no endpoint unconstrained, and meet timing
-     - 1.1 GHz: ``func`` setup +101.8 ps at SS and hold +11.6 ps at FF,
-       ``shift`` setup +463.8 ps at SS and hold +11.6 ps at FF; 1.2 GHz:
-       ``func`` setup +25.8 ps and hold +11.6 ps, ``shift`` setup +387.8 ps
-       and hold +11.6 ps
+     - 1.1 GHz: ``func`` setup +99.5 ps at SS and hold +10.5 ps at FF,
+       ``shift`` setup +315.0 ps at SS and hold +9.9 ps at FF; 1.2 GHz:
+       ``func`` setup +23.5 ps and hold +10.5 ps, ``shift`` setup +239.0 ps
+       and hold +9.9 ps
 
 ``make handoff-check-selftest`` damages one view at a time. The port check
 refused an abstract with ``cur_valid`` renamed, the same abstract with that pin
@@ -231,99 +231,26 @@ period on the reset wires. The scan shift clock is 5.0 ns at both grades.
 Steppings
 ---------
 
-The top exists in two steppings on the same base layers. Stepping 1 is the
-base layout. Stepping 2 is the first metal-only change of it, which adds the
-surplus flag of ``STATUS`` (Interface specification, Surplus flag). The lanes
-are the same in both. Software tells the steppings apart by ``ID``, which reads
-0x1BC50001 in stepping 1 and 0x1BC50002 in stepping 2.
+The top exists in three steppings. Steppings 1 and 2 share one base layout,
+and stepping 2 changed it in metal only to add the surplus flag of ``STATUS``.
+Stepping 3 is a new layout of the top on the same lanes, with the surplus flag
+in its RTL and the LCU column and row counted at full width (Interface
+specification, Earlier steppings). Software tells the steppings apart by
+``ID``: 0x1BC50001, 0x1BC50002 and 0x1BC50003.
 
-Stepping 2 changes the masks M1 to M7 and V1 to V6. Every cell, its place and
-orientation, the fill, the clock tree, the ports, the pins and their order, the
-outline and the masks V7 to M9 are those of stepping 1, so one chip floorplan
-and one supply grid serve both.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stepping
-     - grade
-     - views of the top
-     - constraints
-     - sign-off configuration
-   * - 1
-     - 1.1 GHz
-     - ``build/handoff/``
-     - ``ibc_engine.func.sdc``, ``ibc_engine.shift.sdc``
-     - ``ibc_engine``
-   * - 1
-     - 1.2 GHz
-     - ``build/handoff/``
-     - ``ibc_engine-1200.func.sdc``, ``ibc_engine-1200.shift.sdc``
-     - ``ibc_engine-1200``
-   * - 2
-     - 1.1 GHz
-     - ``build/handoff/eco1/``
-     - ``ibc_engine.func.sdc``, ``ibc_engine.shift.sdc`` in the same folder
-     - ``ibc_engine-eco1``
-   * - 2
-     - 1.2 GHz
-     - ``build/handoff/eco1/``
-     - ``ibc_engine-1200.func.sdc``, ``ibc_engine-1200.shift.sdc`` in the same
-       folder
-     - ``ibc_engine-eco1-1200``
-
-``make handoff`` writes both folders. Each holds the top's GDS (lanes merged
-in), LEF, Liberty at SS, TT and FF, clock arrival files, netlists and SPEF of
-the top and the lane, the pin order file and the constraints. The lane's files
-are the same in both.
-
-Figures of stepping 2 from the runs of release 1.3.1 (``make signoff`` from the
-clean clone of commit ``0686ab6``), against stepping 1 in brackets:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - 1.1 GHz
-     - 1.2 GHz
-     - run
-   * - worst setup, ``func`` at SS
-     - +90.0 ps (+91.5 ps), ``u_merge.u_output_fifo.count[3]`` into
-       ``u_registers.axi_rdata[1]``
-     - +14.0 ps (+15.5 ps), the same path
-     - top sign-off of ``ibc_engine-eco1`` and ``ibc_engine-eco1-1200``
-   * - worst hold, ``shift`` at FF
-     - +4.3 ps (+11.7 ps), ``axi_araddr[2]`` into ``u_registers.axi_rdata[2]``
-     - the same
-     - the same
-   * - mean clock arrival at the port registers, SS
-     - 386.8 ps ``core_clk`` (the same), 353.5 ps ``axi_clk`` (353.2 ps)
-     - the same
-     - the same
-   * - power, workload at TT
-     - 278.6 mW (278.5 mW)
-     - 303.4 mW (303.4 mW)
-     - the same
-   * - chip trial timing at SS, setup and hold
-     - +98.9 ps, +48.9 ps (+98.3 ps, +48.2 ps)
-     - +22.9 ps, +48.9 ps (+22.3 ps, +48.2 ps)
-     - ``make handoff-check-eco1``
-   * - chip trial timing at FF, hold
-     - +16.9 ps (+19.3 ps)
-     - the same
-     - ``make handoff-check-eco1``
-   * - constraints read flat, worst hold in ``shift`` at FF
-     - +3.3 ps (+11.6 ps)
-     - the same
-     - ``make handoff-check-eco1``
-   * - flat timing, setup at SS and hold
-     - +89.1 ps, +7.8 ps (+101.8 ps, +11.6 ps)
-     - +13.1 ps, +7.8 ps (+25.8 ps, +11.6 ps)
-     - ``make eco1-flat-timing``
-
-The hold slack of stepping 2 is smallest in ``shift``, from the input
-``axi_araddr[2]`` into the register file's read data, which the change
-rewired. In ``func`` its worst hold is that of stepping 1, +11.7 ps.
+This repository builds stepping 3, whose views ``make handoff`` writes into
+``build/handoff/`` with the constraints of both grades (`Grades`_). Its
+outline, ports, macro places, supply straps and lanes are those of steppings 1
+and 2, and every pin stays on its edge, but the pin places are not: the
+floorplan places the pins by their connections within each edge's range, so
+387 of the 512 signal pins moved along their edges (all 260 on the west edge,
+102 of 107 on the north and 25 of 46 on the south; median 1.1 um, at most
+29.9 um), and the order on the north and south edges changed. The 99 result
+pins on the east edge stand where they stood. The chip therefore takes the new
+abstract and pin order file and routes to them again. The cells, their places,
+the clock tree and every mask of the top's own wiring are new. The views of
+steppings 1 and 2, and the metal-only stage that made stepping 2, are built
+from commit ``0686ab6``.
 
 Clock and phase
 ---------------
@@ -368,24 +295,24 @@ chip's.
      - ``axi_clk``
      - source
    * - mean clock arrival at the port registers, SS
-     - 386.8 ps
-     - 353.2 ps
+     - 440.2 ps
+     - 351.6 ps
      - top sign-off
    * - the same at TT and FF
-     - 293.6 ps, 241.2 ps
-     - 256.7 ps, 202.8 ps
+     - 332.2 ps, 271.3 ps
+     - 256.1 ps, 202.4 ps
      - top sign-off
    * - port registers off that mean, SS (limit 5% of the period)
-     - 10.5 ps
-     - 1.7 ps
+     - 10.4 ps
+     - 1.8 ps
      - top sign-off
    * - latest flop or macro of either level, SS (limit 595 ps core, 714 ps AXI)
-     - 426.7 ps
-     - 380.7 ps
+     - 480.6 ps
+     - 377.9 ps
      - flat timing
    * - skew across both levels, SS (limit 100 ps)
-     - 28.9 ps
-     - 3.8 ps
+     - 26.6 ps
+     - 3.3 ps
      - flat timing
 
 The AXI ports are timed against the block's ``axi_clk``, which rises on the
@@ -454,11 +381,10 @@ above). Insertion delay is not part of it.
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
 south edges (``flow/ibc_engine/settings.tcl``). With these budgets the worst
-setup slack in ``func`` at the slow corner is +91.5 ps at 1.1 GHz and +15.5 ps
-at 1.2 GHz, both on the reconstruction input ``rec_data[116]``, and the worst
-hold slack +11.7 ps at the fast corner in both modes, on the scan link from
-``u_recon.port_data[94]`` into ``u_hash.u_block_table.write_kept[15]`` (top
-sign-off).
+setup slack in ``func`` at the slow corner is +84.8 ps at 1.1 GHz and +8.8 ps
+at 1.2 GHz, both on the reconstruction input ``rec_data[38]``, and the worst
+hold slack +12.8 ps at the fast corner in both modes, on the scan link from
+``u_merge.a_words[45]`` into ``u_merge.b_word[14]`` (top sign-off).
 
 Resets and start-up
 -------------------
@@ -493,12 +419,12 @@ The order is as follows:
    The engine testbench releases ``axi_rst_n`` first at power-up and applies
    each reset alone in mid-traffic.
 3. After a core reset the hash tables are cleared for 2,048 cycles, and
-   ``cur_ready`` and ``rec_ready`` stay low until the clear ends. In the reset
-   simulation ``cur_ready`` first rises in cycle 2,061.
+   ``cur_ready`` and ``rec_ready`` stay low until the clear ends, at the core
+   edge that the interface specification gives (Resets).
 4. The first LCU after a core reset must be a picture start.
 
-The worst recovery slack of either reset at its synchronizers is +462.1 ps at
-1.1 GHz and +386.1 ps at 1.2 GHz at the slow corner (top sign-off).
+The worst recovery slack of either reset at its synchronizers is +314.9 ps at
+1.1 GHz and +238.9 ps at 1.2 GHz at the slow corner (top sign-off).
 
 Streams
 -------
@@ -546,10 +472,10 @@ over the die onto the top's M9 straps, which are the block's supply pins.
 
 The figures below are those of the sign-off ``power`` check, ``func`` at the
 typical corner on the sustained workload (top run ``workload``, lane run
-``basic``), in the runs of release 1.3.1 (``make signoff`` from a clean clone
-of commit ``0686ab6``). Clock, sequential, combinational and macro power add up
-to the total. Leakage is the part of that total that leaks, in the cells and
-the fakeram views together.
+``basic``), in the runs of release 1.4 (``make signoff`` with ``--record``
+from a clean clone of commit ``cc2d4ed``). Clock, sequential, combinational and
+macro power add up to the total. Leakage is the part of that total that leaks,
+in the cells and the fakeram views together.
 
 .. list-table::
    :header-rows: 1
@@ -575,33 +501,19 @@ the fakeram views together.
      - 2.9 mW
      - 62.3 mW
      - 1.1 mW
-   * - top, stepping 1, 1.1 GHz
+   * - top, 1.1 GHz
      - 268.5 mW
-     - 5.0 mW
-     - 2.5 mW
-     - 2.5 mW
-     - 278.5 mW
-     - 0.6 mW
-   * - top, stepping 1, 1.2 GHz
-     - 292.5 mW
-     - 5.4 mW
-     - 2.8 mW
+     - 4.3 mW
      - 2.7 mW
-     - 303.4 mW
+     - 2.6 mW
+     - 278.2 mW
      - 0.6 mW
-   * - top, stepping 2, 1.1 GHz
-     - 268.5 mW
-     - 5.0 mW
-     - 2.5 mW
-     - 2.5 mW
-     - 278.6 mW
-     - 0.6 mW
-   * - top, stepping 2, 1.2 GHz
+   * - top, 1.2 GHz
      - 292.5 mW
-     - 5.4 mW
+     - 4.7 mW
+     - 3.0 mW
      - 2.8 mW
-     - 2.7 mW
-     - 303.4 mW
+     - 303.0 mW
      - 0.6 mW
 
 A lane's macro figure is its eight window banks. Each bank carries about
@@ -615,9 +527,9 @@ top's leakage counts its own cells and memories; the lanes' leakage is inside
 their totals.
 
 Over the whole block at 1.1 GHz, the 36 macros account for 235.1 mW of the
-278.5 mW: 112.1 mW from the views and 123.0 mW assumed. The logic of both
-levels, the top's own 10.0 mW and four times the lane's 8.4 mW, draws 43.4 mW
-(47.4 mW at 1.2 GHz). Every macro is thus loaded with its view's power and the
+278.2 mW: 112.1 mW from the views and 123.0 mW assumed. The logic of both
+levels, the top's own 9.7 mW and four times the lane's 8.4 mW, draws 43.1 mW
+(47.0 mW at 1.2 GHz). Every macro is thus loaded with its view's power and the
 assumed power together, about twice what either states alone, so the drop
 figures below are conservative. The fakeram views are estimates, so these
 figures are too. Glitch power is not counted, and no run measures ``shift``,
@@ -647,7 +559,7 @@ is outside this limit.
      - 2%
      - 1.66%, 1.81%
      - 1.72%, 1.88%
-     - top sign-off, the same in both steppings
+     - top sign-off
    * - both
      - 3%
      - 2.13%, 2.32%
@@ -703,24 +615,23 @@ its data. The reset synchronizers and the divider stay out of the chains.
      - source
    * - top, chains 0 to 3
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 1,402, 1,403, 1,402, 1,403
+     - 1,424, 1,425, 1,424, 1,425
      - top placement stage
    * - lane i, chains 0 to 3
      - bits 4 + 4i to 7 + 4i
-     - 1,249, 1,249, 1,249, 1,250
+     - 1,260, 1,261, 1,261, 1,261
      - lane placement stage
    * - all 20
      - ``scan_in[19:0]``, ``scan_out[19:0]``
-     - 25,598 flops in all
+     - 25,870 flops in all
      - both placement stages
 
-In ``shift`` the worst setup slack is +3,357.0 ps at the slow corner
-(``axi_wvalid`` into the register file) and the worst hold slack +11.7 ps at
-the fast corner, on the scan link from ``u_recon.port_data[94]`` into
-``u_hash.u_block_table.write_kept[15]`` (top sign-off, the same at both
-grades). Flat timing reads +11.6 ps in ``shift`` at the fast corner. Capture, with
-``test_mode`` high and ``scan_en`` low, is not a constrained mode, and no run
-has timed it.
+In ``shift`` the worst setup slack is +3,283.1 ps at the slow corner
+(``axi_wvalid`` into the register file) and the worst hold slack +12.8 ps at
+the fast corner, on the scan link from ``u_merge.a_words[45]`` into
+``u_merge.b_word[14]`` (top sign-off, the same at both grades). Flat timing
+reads +11.6 ps in ``shift`` at the fast corner. Capture, with ``test_mode``
+high and ``scan_en`` low, is not a constrained mode, and no run has timed it.
 
 The lanes write no window bank while ``test_mode`` and ``scan_en`` are both
 high, so their windows survive a shift. The top's hash tables and current-LCU

@@ -398,19 +398,21 @@ added or removed to move either figure.
      - planned
    * - ``ibc_lane``
      - 14,234
-     - 15,068
+     - 15,060
      - 4,997
      - 15,000
    * - ``ibc_engine`` (own cells)
      - 15,383
-     - 16,805
-     - 5,617
+     - 16,742
+     - 5,631
      - 17,000
 
 The requirements estimate about 110,000 instances as placed in the whole block.
-The final layouts hold the cells below, counted in the runs of release 1.3.1 (run
-record *Spare cells and the first metal-only change*, section Release 1.3.1;
-the totals with taps, fill and macros are the components of the final DEFs). Placed cells are the sign-off command's
+The final layouts hold the cells below, counted in the runs of release 1.4
+(``make signoff`` with ``--record`` from a clean clone of commit ``cc2d4ed``,
+run record *Stepping 3: LCU column and row at full width, pattern centres by
+quadrant*; the totals with taps, fill and macros are the components of the
+final DEFs). Placed cells are the sign-off command's
 ``placed_cells``, standard cells other than taps and fill, and the whole block
 counts the top once and each lane four times.
 
@@ -424,11 +426,11 @@ counts the top once and each lane four times.
      - 19,320
      - 58,127
    * - ``ibc_engine`` (own)
-     - 34,823
-     - 95,022
+     - 35,211
+     - 96,299
    * - whole block
-     - 112,103, and 36 SRAM macros
-     - 327,526
+     - 112,491, and 36 SRAM macros
+     - 328,803
 
 Spare cells
 -----------
@@ -462,12 +464,12 @@ that area over the number of groups.
      - 20.7 um
      - 18.5 um
    * - ``ibc_engine``
-     - 16,815
+     - 16,720
      - 26 on the grid, 8 beside named logic
      - 448
-     - 2.66% (2.0% on the grid)
+     - 2.68% (2.0% on the grid)
      - 23.3 um
-     - 31.3 um
+     - 32.9 um
 
 The top has extra groups beside the logic that a control fix is most likely to
 reach: two beside the register file, one beside the status logic, four beside
@@ -499,7 +501,9 @@ Metal-only changes
 
 A change of the RTL after the base layers are frozen is a patch in ``eco/``
 that make applies to a copy (``make eco1-sources``). The scripted stage then
-works on the routed base:
+works on the routed base. It made stepping 2 on the base layout of steppings 1
+and 2, and runs at commit ``0686ab6``, where ``eco/eco1.mk`` is part of the
+build; stepping 3 is a new layout and needs none of it. Its steps:
 
 1. The patched RTL is synthesized as the base was.
 2. ``scripts/eco_cone.py`` simulates the base's routed netlist and the patched
@@ -542,12 +546,13 @@ Each final figure names its run:
    * - run
      - what it is
    * - lane sign-off
-     - whole sign-off runs of ``ibc_lane`` and ``ibc_lane-1200`` in ``make
-       signoff`` of release 1.3.1 (run record *Spare cells and the first
-       metal-only change*, section Release 1.3.1)
+     - whole sign-off runs of ``ibc_lane`` and ``ibc_lane-1200`` in release 1.4
+       (``make signoff`` with ``--record`` from a clean clone of commit
+       ``cc2d4ed``, run record *Stepping 3: LCU column and row at full width,
+       pattern centres by quadrant*)
    * - top sign-off
-     - whole sign-off runs of ``ibc_engine``, ``ibc_engine-1200``,
-       ``ibc_engine-eco1`` and ``ibc_engine-eco1-1200`` in the same run
+     - whole sign-off runs of ``ibc_engine`` and ``ibc_engine-1200`` in the same
+       run
    * - floorplan stage, clock tree stage
      - the stages of ``make gds-lane`` and ``make gds-engine`` that made the
        signed-off layouts
@@ -633,11 +638,11 @@ counted as the top's area.
      - 209.52 um
      - top sign-off
    * - own cells and memories at scan size
-     - 3,348 + 12,360 = 15,708 um2
-     - 15,708 um2
+     - 3,338 + 12,360 = 15,698 um2
+     - 15,698 um2
      - ``make utilization``
    * - own area at 54%
-     - 15,708 / 0.54 = 29,089 um2
+     - 15,698 / 0.54 = 29,070 um2
      -
      -
    * - channel area
@@ -645,7 +650,7 @@ counted as the top's area.
      -
      -
    * - west band
-     - (29,089 - 5,971) / 209.52 = 110.34 um, rounded up to 110.592 um,
+     - (29,070 - 5,971) / 209.52 = 110.25 um, rounded up to 110.592 um,
        grown to 111.888 um
      - 111.888 um
      - floorplan stage
@@ -792,39 +797,40 @@ unassigned.
      - 595 ps
      - its own tree, 196.0 ps mean at the slow corner (lane sign-off)
      - 595 - 196.0 = 399.0 ps to the lane pins, which the tree reached at
-       211.2 ps (clock tree stage)
-     - 426.7 ps at the latest flop or macro (flat timing)
+       267.9 ps at ``u_lane2/clk`` (clock tree stage, the path report of its
+       log)
+     - 480.6 ps at the latest flop or macro (flat timing)
    * - ``axi_clk`` insertion
      - 714 ps
      - none, the lanes have no AXI clock
      - all
-     - 380.7 ps, 381.1 ps in stepping 2 (flat timing)
+     - 377.9 ps (flat timing)
    * - ``core_clk`` skew
      - 100 ps
      - 25 ps target, 15.2 ps (lane sign-off)
      - 25 ps target
-     - 28.9 ps (flat timing)
+     - 26.6 ps (flat timing)
    * - ``axi_clk`` skew
      - 100 ps
      - none
      - all
-     - 3.8 ps, 3.7 ps in stepping 2 (flat timing)
+     - 3.3 ps (flat timing)
 
 In the lane the tree reaches the 5,043 flops and eight banks from the corner
 pin in up to seven levels (clock tree stage). At the top the trunk runs from the root buffer at the pin north-east
 through the band and east along the east-west channel to one leaf buffer at the
 channel crossing, which drives all four lane pins. In the routed top its
-buffers stand at (0.1, 24.8), (105.4, 44.0) and (164.6, 108.3) um, and the
-leaf at (280.9, 104.8) um (final layout of release 1.2). The top's port
-registers see the clock at a mean of 386.8 ps for ``core_clk`` and 353.2 ps
-for ``axi_clk`` at the slow corner (top sign-off of release 1.3.1), and the port
-budgets count from that mean.
+buffers stand at (0.1, 8.6), (65.8, 43.7), (142.5, 108.8) and (208.8, 108.8)
+um, and the leaf at (279.1, 104.8) um (final layout of release 1.4). The top's
+port registers see the clock at a mean of 440.2 ps for ``core_clk`` and
+351.6 ps for ``axi_clk`` at the slow corner (top sign-off of release 1.4), and
+the port budgets count from that mean.
 
 The tree builder clocks the divider as one more register, at the full
-insertion (430.6 ps), and the AXI tree would then add its own delay behind it.
+insertion (498.9 ps), and the AXI tree would then add its own delay behind it.
 The flow therefore moves the divider's clock pin up to the tree net whose
 arrival puts the AXI registers level with the rest of the block. In the clock
-tree stage this was the root net, at 36.5 ps against a target of 74.9 ps.
+tree stage this was the root net, at 47.4 ps against a target of 149.3 ps.
 ``clk_phase`` loads only the divider, so its window is given against ``clk`` at
 the pin (integration notes, section Clock and phase). Its path is part of the
 sign-off slack check, which passes, but no run reports the slack of that path
@@ -884,9 +890,9 @@ a lane cell's current flows from the bumps through the top's grid to the lane's
 M6 pins and then through the lane's own grid. The limit is therefore shared as
 1% for the lane, from its M6 pins to its rails, and 2% for the top, from the
 bumps to the lane pins and to its own rails. The top takes the larger share
-because its grid carries the current of the whole block, 278.5 mW at 1.1 GHz,
-of which the four lanes draw 4 x 57.2 = 228.9 mW, and 303.4 mW at 1.2 GHz
-(top and lane sign-off of release 1.3.1). The lane's
+because its grid carries the current of the whole block, 278.2 mW at 1.1 GHz,
+of which the four lanes draw 4 x 57.2 = 228.9 mW, and 303.0 mW at 1.2 GHz
+(top and lane sign-off of release 1.4). The lane's
 analysis takes its M6 pins as ideal sources and the top's the bump feed points,
 and the top loads each lane with the power of the lane's own sign-off run.
 Macro power for the analysis is 3.0 mW for a 256x64 bank, 7.5 mW for a 256x256
@@ -929,7 +935,7 @@ sign-off record).
      - top sign-off
    * - top, 1.2 GHz
      - 2%
-     - 1.81% (12.7 mV)
+     - 1.81% (12.6 mV)
      - 1.88% (13.1 mV)
      - the same points
      - top sign-off
