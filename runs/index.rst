@@ -416,3 +416,36 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 94,314 um2
      - *Spare cells and the first metal-only change*
+   * - stepping 3, first layout, ``signoff run --only`` of the physical checks of ``ibc_engine-1200``
+     - top
+     - ``9ef628b``
+     - GDS, ``electrical`` failed ``port_buffers`` (``axi_rst_n`` without a buffer), every other check passed
+     - 833 ps: +16.0 ps
+     - 0
+     - +8.4 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - *Stepping 3: LCU column and row at full width, pattern centres by quadrant*
+   * - stepping 3, reset inputs kept buffered, ``make signoff --record`` in the working build, stopped after the top at 909 ps for the edge centres
+     - both
+     - ``9ef628b``
+     - GDS, three SIGNOFF PASS
+     - 909 ps: lane +112.1 ps, top +105.1 ps
+     - 0
+     - lane +11.2 ps, top +10.1 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - *Stepping 3: LCU column and row at full width, pattern centres by quadrant*
+   * - release 1.4: ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ``cc2d4ed``, four configurations
+     - both
+     - ``e421dcf``
+     - GDS, four SIGNOFF PASS, every own check passed
+     - 909 ps: lane +112.1 ps, top +84.8 ps; 833 ps: +36.1 ps, +8.8 ps; flat +84.2 ps, +8.2 ps
+     - 0
+     - lane +11.2 ps, top +12.8 ps; flat +11.6 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - *Stepping 3: LCU column and row at full width, pattern centres by quadrant*
