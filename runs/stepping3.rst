@@ -181,5 +181,10 @@ median 1.1 um, at most 29.9 um); the east pins, the outline, the macro places
 and the supply straps are the same. The integration notes (Steppings) tell the
 chip to take the new abstract and pin order file.
 
-Not run: a plain ``make signoff`` of ``c320e3e``, which would compare a second
-whole run with the committed rows; the ``--release`` runs below compare them.
+In the same clone, fast-forwarded to ``c320e3e``, ``make handoff`` found every
+view current, and ``signoff run --release`` of the four configurations gave
+``SIGNOFF PASS`` with every ``record`` item matched against the committed rows
+(the top's setup 0.084758 ns against 0.084758 recorded, power 278.21 mW against
+278.21): ``ibc_lane`` 9 min and ``ibc_lane-1200`` 7 min, beside a run of
+``.ci/run`` from another clean clone of ``c320e3e`` (741 s, passed),
+``ibc_engine`` 22 min and ``ibc_engine-1200`` 23 min.
