@@ -361,7 +361,7 @@ reset are stale and the hash tables empty, so the first LCU after it must be a
 picture start.
 
 Earlier steppings
-~~~~~~~~~~~~~~~~~
+-----------------
 
 Steppings 1 and 2 share one base layout, and stepping 2 changed it in metal
 only. Stepping 3 is a new layout of the top on the same lanes. Where the
