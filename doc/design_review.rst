@@ -220,8 +220,9 @@ same way.
        passes them.
      - serious
      - An own check compares every port value on every cycle of the benches'
-       runs with the RTL of release 1.1, and is seen to fail on an RTL that
-       delays one result word by a cycle. No RTL was changed for the grade.
+       runs with a reference RTL (release 1.1's for the grade, stepping 3's
+       since), and is seen to fail on an RTL that delays one result word by a
+       cycle. No RTL was changed for the grade.
      - ``make cycle-compare`` and its self-test, in CI
 
 Findings of the review of spare cells and the first metal-only change
