@@ -460,3 +460,14 @@ detailed router's violations; the sign-off deck's result is in the record.
      - 0
      - 94,314 um2
      - *Stepping 3: LCU column and row at full width, pattern centres by quadrant*
+   * - release 1.4: plain ``make signoff`` from another clean clone of ``c320e3e``, four configurations, records compared with the committed rows
+     - both
+     - ``e421dcf``
+     - GDS, four SIGNOFF PASS, ``record`` matched, every own check passed
+     - 909 ps: lane +112.1 ps, top +84.8 ps; 833 ps: +36.1 ps, +8.8 ps; flat +84.2 ps, +8.2 ps
+     - 0
+     - lane +11.2 ps, top +12.8 ps; flat +11.6 ps
+     - 0
+     - 0
+     - 94,314 um2
+     - *Stepping 3: LCU column and row at full width, pattern centres by quadrant*

@@ -188,3 +188,12 @@ view current, and ``signoff run --release`` of the four configurations gave
 278.21): ``ibc_lane`` 9 min and ``ibc_lane-1200`` 7 min, beside a run of
 ``.ci/run`` from another clean clone of ``c320e3e`` (741 s, passed),
 ``ibc_engine`` 22 min and ``ibc_engine-1200`` 23 min.
+
+Plain ``make signoff SIGNOFF_JOBS=12`` (no ``--record``) from another clean
+clone of ``c320e3e`` with an empty ``build/`` gave ``SIGNOFF PASS`` for all
+four configurations, every ``record`` check comparing against the committed
+rows, passed every own check and exited 0 after 4,068 s. Its final DEFs are
+byte-equal to those of the first clone (``202004f8...`` and ``6ddadfcd...``).
+Not checked in these runs: the fakeram macros' insides (typical views, no
+layout), LVS devices, for which ASAP7 has no deck, and the DRC deck outside the
+windows of the top that the sign-off command draws.
